@@ -1,0 +1,381 @@
+Astilbe-DMEM design specification
+=================================
+
+Astilbe-DMEM is the vector data memory of one baseband DSP core: 64 KB in
+eight banks of 256-bit lines, with a Hsiao (72,64) SEC-DED code on every
+64-bit word. Each cycle a packet can make up to three line accesses, one per
+slot, and a DMA port moves lines in the background. A load that loses its
+bank does not stall the packet. It goes to a replay queue and its destination
+register is marked busy, so only the operations that need that register
+wait. Stores never replay. A store that cannot be written at once waits in
+its bank's write queue.
+
+The block is built in ASAP7 at 900 MHz in two levels. The bank partition
+``dmem_bank`` is hardened once and placed eight times as ``u_bank0`` to
+``u_bank7``. The top ``dmem`` holds the arbitration, the return crossbar, the
+DMA port, the AHB-Lite registers and the BIST controller. What is seen at the
+ports and registers is given in the interface specification, and this
+document does not repeat it.
+
+Clocks and modes
+----------------
+
+=========  ==========  =====================================================
+Clock      Period      Use
+=========  ==========  =====================================================
+``clk``    1.111 ns    core: slots, returns, DMA, banks, BIST
+``hclk``   3.333 ns    AHB-Lite slave, asynchronous to ``clk``
+=========  ==========  =====================================================
+
+=========  ============================================================
+Mode       Setting
+=========  ============================================================
+``func``   BIST select held at 0, both clocks at speed
+``bist``   BIST select held at 1, both clocks at speed
+``shift``  ``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns
+=========  ============================================================
+
+Setup uncertainty is 35 ps and hold uncertainty 10 ps on every clock in every
+mode. Setup is closed at the SS corner (0.63 V, 100 C) and hold at SS and FF.
+
+Load pipeline
+-------------
+
+Edges are counted from the edge that captures a packet at the west ports.
+
+====  ============  =========================================================
+Edge  Place         Registered at this edge
+====  ============  =========================================================
+0     west strip    slot requests, with the bank decoded
+1     west strip    bank commands, replay queue, busy mask, next replay head,
+                    store data of the three slots
+2     bank          command and selected store data at the bank's input
+3     bank macros   address and write data captured by the SRAMs
+4     bank          read data after SEC-DED correction, with error flags
+5     spine         one return register per bank, near the bank
+6     east strip    return port registers, which drive the east ports
+====  ============  =========================================================
+
+The arbitration, the replay queue insert, the busy mask update and the
+selection of the next replay head all lie between edges 0 and 1. A replayed
+load granted between edges k and k+1 is launched at the east ports at edge
+k+6. A partial store reads at edge 3, merges and registers the merged words at
+edge 4, encodes them between edges 4 and 5, and writes at edge 5.
+
+Top structure
+-------------
+
+================  ==========================================================
+Module            Contents
+================  ==========================================================
+``dmem``          the eight banks, the units below, reset synchronizers,
+                  the port gating during reset
+``dmem_arbiter``  slot and DMA capture, per-bank arbiters, replay queue,
+                  busy scoreboard, write-queue bookkeeping, issue hold,
+                  DMA read register, store data registers, bank commands
+``dmem_return``   per-bank command pipeline to edge 5, return registers,
+                  return crossbar, DMA response buffer, ECC event capture
+``dmem_bist``     March C- controller for all banks
+``dmem_ahb``      AHB-Lite slave and the fabric side of the crossing
+``dmem_regs``     core side of the crossing and the registers
+================  ==========================================================
+
+``WQ_DEPTH`` and the other sizes are parameters in ``dmem_pkg``, which both
+levels import, so the banks are instantiated with no parameter override.
+
+Arbitration
+-----------
+
+Each bank has its own arbiter. All write-queue bookkeeping (valid bits,
+lines, order, partial flags and wait masks) is kept in the top next to the
+arbiters, and only the queued data live in the bank, so the arbiter never
+waits for an answer from a bank. The state that the arbiters read is all
+registered at edge 0.
+
+==================  ========================================================
+State               Contents
+==================  ========================================================
+captured packet     per slot: valid, store, bank (one-hot), line, full-line
+                    flag, tag; data and byte enables
+replay queue        8 entries in acceptance order: bank, line, tag; the head
+                    is the oldest entry and is registered separately
+busy mask           64 bits
+write queue book    per bank, ``WQ_DEPTH`` + 3 entries in order: line,
+                    partial flag, wait mask of 9 bits (one per replay entry,
+                    one for the DMA read)
+captured DMA write  valid, bank, line; data
+DMA read register   valid, bank, line, age, first-cycle flag
+read-modify-write   per bank: line of a partial store granted in the
+                    previous cycle, and a flag for one granted two cycles
+                    earlier
+==================  ========================================================
+
+A bank's arbiter takes the first of the following that applies.
+
+1. A partial store was granted to the bank two cycles earlier. Nothing is
+   granted, because the SRAM access would meet its write-back.
+2. The replay head targets the bank and a return port is free (some slot
+   carries no load, or a load to the head's bank). If an older queued write
+   to its line exists (an entry of the bank's queue without the head's wait
+   bit), the queue head drains instead, if it may. If its line is the line of
+   a partial store granted in the previous cycle, it waits.
+3. The DMA read, when it has waited 8 cycles or more, under the same rules as
+   the replay head.
+4. The first slot, in order 0, 1, 2, that targets the bank and may take it. A
+   load may take it unless its line is the line of the previous cycle's
+   partial store, matches a queued write of the bank or an earlier slot's
+   store in the packet, or its tag is busy or equal to an earlier slot load's
+   tag. A store may take it only if the bank's queue is empty, no earlier slot
+   is queued to the bank in this cycle, its line is not the previous cycle's
+   partial store's, and no older load protects its line.
+5. The queue head, if it may drain: its wait mask is clear and its line is not
+   the previous cycle's partial store's.
+6. The captured DMA write, under the rules of a store.
+7. The DMA read, under the rules of a load (it has no tag). In its first
+   cycle a store of the same packet or the DMA write to its line also holds
+   it back, since those are older.
+
+Loads that do not take their bank lose. A store that does not take its bank
+is queued, and so is a DMA write, in the cycle in which it is arbitrated.
+Entries are appended in the order slot 0, 1, 2, DMA write. A new entry gets a
+wait bit for each older load to its line that has not been granted: every
+replay entry with the same bank and line (including loads of earlier slots
+that lose in this cycle, and excluding the head if it is granted in this
+cycle), and the DMA read if it targets the line and is older (out of its first
+cycle, or always for the DMA write). The bit of a replay entry or of the DMA
+read clears in every entry when that load is granted.
+
+A line is protected by an older load in exactly the case in which a wait bit
+would be set, so a store to a protected line is always queued. Write queues
+and the replay queue are both in acceptance order, so a queue head that waits
+for a load never waits for a younger one, and the replay head never waits
+for a queued write that waits for a younger load. The Murphi models check
+this.
+
+The replay head is granted only on a free return port. If every packet
+carries three loads to other banks the head waits, which the issue stage
+ends by holding the operations that need the busy register.
+
+Loads that lose go into the replay queue at its tail in slot order, and each
+sets ``busy[tag]`` at edge 1. The next head, registered at edge 1, is the
+oldest entry left after the head's grant, which can be a load inserted in
+the same cycle. A replay entry's tag stays busy until the edge after its
+return launch (six edges after its grant), unless another replay entry or
+another granted replay holds the same tag, or a load to it loses in the same
+cycle.
+
+A read-modify-write blocks its own line in the cycle after its grant and the
+whole bank in the cycle after that. Every access to that line then loses or
+is queued, whatever its source.
+
+ECC injection is armed by the register block. The first write granted with
+ARM set (lowest bank first) carries the inject flag, and the arbiter pulses
+``inject_used``, which clears ARM.
+
+While BIST runs, the arbiter raises the hold and lowers the DMA readies, and
+once it is idle (queues, replay queue and DMA read register empty, no access
+in flight) the BIST controller drives the bank commands through the same
+edge-1 registers.
+
+Bank interface
+--------------
+
+The bank's inputs are driven from the top's edge-1 registers and captured by
+the bank at edge 2, except the static ones. Its outputs come from its own
+edge-4 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's synchronizer, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the bank's four scan chains
+   * - ``bist_en``
+     - in
+     - 1
+     - static BIST select: raw 288-bit access, code bypassed
+   * - ``bist_clear``
+     - in
+     - 1
+     - clears the BIST result at the start of a run
+   * - ``cmd_valid``
+     - in
+     - 1
+     - an SRAM access in this cycle
+   * - ``cmd_write``
+     - in
+     - 1
+     - write (1) or read (0)
+   * - ``cmd_partial``
+     - in
+     - 1
+     - a write done as read-modify-write
+   * - ``cmd_line``
+     - in
+     - 8
+     - line in the bank
+   * - ``cmd_src``
+     - in
+     - 3
+     - write data: 0 to 2 a slot's store bus, 3 the DMA bus, 4 a queue entry
+   * - ``cmd_qidx``
+     - in
+     - 4
+     - queue entry that drains (with ``cmd_src`` 4)
+   * - ``cmd_inject``
+     - in
+     - 1
+     - flip the injection bits in this write
+   * - ``cmd_pattern``
+     - in
+     - 1
+     - BIST data: writes and expected reads are this bit in all 288 bits
+   * - ``enq_valid``
+     - in
+     - 4
+     - append the store of slot 0, 1, 2 or the DMA write to the queue data
+   * - ``enq_index``
+     - in
+     - 16
+     - entry of each appended source, 4 bits each
+   * - ``st_data``
+     - in
+     - 3 x 256
+     - store buses of the three slots
+   * - ``st_be``
+     - in
+     - 3 x 32
+     - byte enables of the three slots
+   * - ``dma_data``
+     - in
+     - 256
+     - DMA write bus (full line)
+   * - ``inj_word``, ``inj_bit_a``, ``inj_bit_b``
+     - in
+     - 2, 7, 7
+     - static injection settings (bit numbers above 71 flip nothing)
+   * - ``rd_valid``
+     - out
+     - 1
+     - a read finished at edge 4 (load, DMA read or partial store's read)
+   * - ``rd_data``
+     - out
+     - 256
+     - corrected line data
+   * - ``rd_line``
+     - out
+     - 8
+     - line of that read
+   * - ``rd_corrected``, ``rd_uncorrectable``
+     - out
+     - 4, 4
+     - per-word error flags (zero in BIST mode)
+   * - ``bist_fail``
+     - out
+     - 1
+     - sticky: a BIST read mismatched since ``bist_clear``
+   * - ``bist_fail_line``, ``bist_fail_macro``
+     - out
+     - 8, 3
+     - line and macro (0 to 3 data, 4 check) of the first mismatch
+
+Inside the bank, the edge-2 register holds the command and the write data
+selected from the three store buses, the DMA bus and the queue entry. The
+queue data (256 data and 32 byte-enable bits an entry) are written straight
+from the buses at edge 2. Between edges 2 and 3 the data are encoded and the
+SRAM pins are driven: chip enable, address, write enable and the 72-bit
+codewords of four words, split over the four ``fakeram_256x64`` macros and
+the ``fakeram7_256x32`` that holds the check byte of word w in bits 8w+7 to
+8w. A read decodes and corrects between edges 3 and 4. For a partial store,
+the store data and byte enables are held at edge 3 and merged with the
+corrected line at edge 4, the merged line is encoded between 4 and 5 and
+written at edge 5 with the edge-2 line number held to then.
+
+A word that the partial store's read found uncorrectable is written with its
+check byte inverted (encoded check bits XOR 0xFF). That syndrome has even
+weight and is never a column of the code, so the word keeps decoding as
+uncorrectable.
+
+In BIST mode a write stores ``cmd_pattern`` in all 288 bits and a read
+compares all 288 raw bits with it. The first mismatch sets the sticky flag
+and records its line and the lowest mismatching macro.
+
+SRAM chip enables are held low while ``scan_en`` is high.
+
+Error correcting code
+---------------------
+
+The code is a Hsiao (72,64) code. Data bit i has as its column of the
+8-row parity check matrix the i-th 8-bit value of weight three, counted in
+increasing numerical order, for i from 0 to 55, and for i from 56 to 63 the
+(i-56)-th value of weight five. Check bit j has the unit column j. The check
+bits are the parity of the data bits whose columns have a one in that row. A
+zero syndrome is clean; a syndrome that equals a column is a single error in
+that bit, which is corrected; any other syndrome is uncorrectable.
+
+Return path
+-----------
+
+``dmem_return`` delays each bank's destination (return port 0 to 2, the DMA
+response buffer, or none) and tag from edge 1 to edge 5, where it is
+registered with the bank's read data in a return register placed near the
+bank. At edge 6 each return port register selects the bank whose destination
+is that port, and the DMA response buffer takes the bank whose destination
+is the DMA. The buffer has four entries, reserved by the arbiter when a read
+is accepted and freed when a response is taken.
+
+ECC events are taken from the return registers at edge 5 for every read:
+loads, DMA reads and partial stores' reads.
+
+Register crossing
+-----------------
+
+The AHB-Lite slave on ``hclk`` captures an address phase, and for a write the
+data of the data phase, into holding registers that have no reset and change
+only when a new transfer starts. It then raises a request level, which
+reaches ``clk`` through a two-flop synchronizer. The core side does the
+register access, loads the read data into its own holding register (no
+reset), and raises an acknowledge level, synchronized back to ``hclk``. The
+slave then ends the data phase with ``ahb_hreadyout`` high and lowers the
+request, and the core lowers the acknowledge in turn (four-phase handshake).
+
+Each side sees the other's reset through a synchronizer. The core side
+abandons a request that it has not yet acted on when the fabric reset is
+seen. The fabric side answers ERROR while the core is seen in reset,
+including a transfer that is waiting for its acknowledge.
+
+Resets, test and clock gating
+-----------------------------
+
+Every functional flip-flop has a synchronous reset or none, since ASAP7's
+scan flip-flops have no asynchronous reset. Only the reset synchronizers use
+asynchronous flip-flops, and they are bypassed in ``test_mode`` and kept off
+the scan chains.
+
+The core reset synchronizer's output also gates the port outputs directly:
+its asynchronous assertion forces ``issue_hold`` high, the DMA readies low and
+every return and response valid low at once.
+
+Clock gates, SRAMs and synchronizers are instantiated through wrappers. The
+clock gates' test enable is ``scan_en``. Scan flip-flops are swapped in after
+the floorplan and stitched by location after the first global placement. A
+chain holds at most 1,000 flip-flops. Each bank has four chains of its own,
+which the top connects to ``scan_in[4b+3:4b]`` and ``scan_out[4b+3:4b]``, and
+the top's own registers form chains 32 to 47.
