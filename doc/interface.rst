@@ -311,7 +311,7 @@ edge. It is high when any of the following holds.
 - The replay queue occupancy plus the loads of the accepted packet plus three
   exceeds eight.
 - For some bank, its queued writes plus the accepted packet's stores to it
-  plus an accepted DMA write to it exceed ``WQ_DEPTH`` (4).
+  plus an accepted DMA write to it exceed ``WQ_DEPTH`` (6).
 - The core is in reset (see Resets).
 - BIST has been started and has not finished.
 

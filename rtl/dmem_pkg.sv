@@ -10,7 +10,7 @@ package dmem_pkg;
   localparam int NUM_TAGS = 64;
 
   // write queue: entries a store burst can fill before the hold rises
-  localparam int WQ_DEPTH = 4;
+  localparam int WQ_DEPTH = 6;
   // three more take the stores of the last packet accepted with the hold low
   localparam int WQ_ENTRIES = WQ_DEPTH + 3;
   localparam int WQ_INDEX_BITS = 4;
