@@ -118,7 +118,9 @@ A bank's arbiter takes the first of the following that applies.
    carries no load, or a load to the head's bank). If an older queued write
    to its line exists (an entry of the bank's queue without the head's wait
    bit), the queue head drains instead, if it may. If its line is the line of
-   a partial store granted in the previous cycle, it waits.
+   a partial store granted in the previous cycle, it waits. When neither the
+   replay head nor the queue head can be granted, this rule does not apply
+   and the bank goes to the next one.
 3. The DMA read, when it has waited 8 cycles or more, under the same rules as
    the replay head.
 4. The first slot, in order 0, 1, 2, that targets the bank and may take it. A
@@ -141,9 +143,10 @@ Entries are appended in the order slot 0, 1, 2, DMA write. A new entry gets a
 wait bit for each older load to its line that has not been granted: every
 replay entry with the same bank and line (including loads of earlier slots
 that lose in this cycle, and excluding the head if it is granted in this
-cycle), and the DMA read if it targets the line and is older (out of its first
-cycle, or always for the DMA write). The bit of a replay entry or of the DMA
-read clears in every entry when that load is granted.
+cycle), and the DMA read if it targets the line, is older (out of its first
+cycle, for slot stores and the DMA write alike) and is not granted in this
+cycle. The bit of a replay entry or of the DMA read clears in every entry
+when that load is granted.
 
 A line is protected by an older load in exactly the case in which a wait bit
 would be set, so a store to a protected line is always queued. Write queues

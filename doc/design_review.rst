@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it,
+with only the requirements and the plan in hand. They worked concrete cases
+through it and reported the faults they could show. A second reading of the
+plan added three cases (S1 to S3), and model checking of the arbitration
+rules before the arbitration RTL was written found three more (M1 to M3). The table gives each failing case, its
+severity, the fix that the specification now holds (or the reason for none),
+and the test or run that covers it. Test names are runs of the top-level
+testbench (``+test=NAME``) or directed cases in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bank holds ``WQ_DEPTH`` - 1 stores. The accepted packet queues a
+       store to it and a DMA write to it is queued in the same cycle, so a
+       hold test that counts only stores stays low. The next packet brings
+       three more stores while the replay head takes the bank, and
+       ``WQ_DEPTH`` + 4 stores arrive for ``WQ_DEPTH`` + 3 entries.
+     - serious
+     - The accepted DMA write counts in the hold test. ``dma_wr_ready`` is
+       high only while every bank's queued writes plus accepted stores plus
+       an accepted DMA write are below ``WQ_DEPTH``. An accepted DMA write is
+       written or queued in its arbitration cycle.
+     - case ``queue_fill_replay_head``; queue-bound assertions in the arbiter;
+       runs ``random`` (two seeds); pipeline model
+   * - R2
+     - A DMA write waits outside a full queue while a later slot store to
+       the same line is queued ahead of it, so the line ends with the older
+       DMA data.
+     - serious
+     - Same fix as R1: the DMA write never waits outside the queue, so it
+       keeps its acceptance order.
+     - case ``dma_write_then_store``
+   * - R3
+     - DMA read not ordered: (a) a DMA write and a DMA read to one line in
+       one cycle return old data; (b) a waiting DMA read is overtaken by a
+       later full-line store that wins the bank; (c) an aged read passes an
+       older queued store to its line.
+     - serious
+     - The DMA write ranks above the DMA read. The waiting read is kept in
+       one register with its line and obeys the load rules: it waits on
+       older queued, in-flight or same-cycle writes to its line, the queue
+       head drains first (also after aging), and later writes to its line
+       are queued until it is granted.
+     - cases ``dma_read_same_step``, ``dma_read_then_store``,
+       ``aged_dma_read``; run ``dma``; message model
+   * - R4
+     - A slot 0 load loses (busy tag, or an earlier slot took the bank) and
+       a slot 1 full-line store to the same line wins, so the replayed load
+       returns the newer data. Likewise two loads with one tag where the
+       first loses.
+     - serious
+     - The protecting rules apply within a cycle in acceptance order: a
+       later store to the line of a load that loses in the same cycle is
+       queued and waits for it, and a load whose tag belongs to an earlier
+       slot's load loses.
+     - cases ``lost_load_then_store``, ``two_loads_one_tag``; pipeline model
+   * - R5
+     - A read-modify-write reads a word with a double error, merges and
+       encodes afresh, so later loads see a clean word with wrong data.
+     - serious
+     - A word found uncorrectable during read-modify-write is written back
+       with its check byte inverted, which always decodes as
+       uncorrectable.
+     - run ``ecc``
+   * - R6
+     - Ports accept transfers in reset windows: (a) a synchronized AHB reset
+       keeps the slave in reset for the first address phase after
+       ``hresetn`` rises; (b) a registered ``dma_wr_ready`` stays high to the
+       next edge after ``rst_n`` falls.
+     - serious
+     - The AHB slave is reset by ``hresetn`` itself. The core reset
+       synchronizer's asynchronous output forces the DMA readies low,
+       ``issue_hold`` high and the valids low at once. The interface
+       specification states the setup that ``rst_n`` needs and the cycle of
+       the first accepted transfer.
+     - runs ``rst`` and ``hrst``
+   * - R7
+     - Crossing data are reset with their domain, so a write in flight
+       writes 0 or a read returns 0 with OKAY.
+     - serious
+     - The holding registers of the crossing have no reset and change only
+       when a transfer starts. A transfer caught by either reset completes
+       with its full data or does not take place.
+     - run ``hrst``; the crossing is listed as qualified held data in the
+       sign-off configuration
+   * - R8
+     - The top's clock tree balanced to the bank clock pins clocks the bank
+       registers later by the bank's insertion delay, so edge 1 to edge 2
+       paths miss hold at FF.
+     - serious
+     - Each bank clock pin arrives earlier than the top's registers by the
+       bank's insertion delay, taken from its timing view. The bank keeps
+       that delay small and leaves hold margin at its ports.
+     - flat timing across the hierarchy; the top's sign-off timing (not run
+       yet: the top's clock tree is not built)
+   * - R9
+     - A 30 um spine is a 30 um gap between the bank rows, against the
+       12 um channel limit.
+     - serious
+     - The spine is a 12 um channel. The top's cells go in the spine, the
+       column channels and two strips along the west and east die edges.
+     - the floorplan check (not run on the top yet)
+   * - R10
+     - The top's own structures come to about 20,000 cells, above the
+       16,000 estimate.
+     - minor
+     - The estimate stays 16,000 and the limit 32,000. The first synthesis
+       counts the cells and the specification records them.
+     - first synthesis of each level, in the run records
+   * - R11
+     - The physical queue of ``WQ_DEPTH`` + 3 entries lies outside the
+       range of 2 to 6.
+     - minor
+     - None. The range applies to ``WQ_DEPTH``, the entries that a store
+       burst fills before the hold rises. A queue of two entries could never
+       take the three stores of the last packet accepted with the hold low.
+     - case ``burst_hold``, which counts the packets of a burst to one bank
+       before the hold
+   * - R12
+     - M7 is vertical, so the buses cannot run west to east on M7.
+     - minor
+     - The buses run west to east on M6 in corridors over the bank rows. M7
+       carries drops and north-south runs, and IR fixes go on M7 to M9.
+     - the top's global route (not run yet)
+   * - S1
+     - A bank's queue holds a store to line B. The packet brings a store to
+       line A of that bank in slot 0 and a load of A in slot 1. The store is
+       queued, the load finds no queued write to A and no other winner, and
+       returns the old line.
+     - serious
+     - A load loses when an earlier slot of the same packet stores to its
+       line, whether the store is written or queued. The DMA read in its
+       first cycle is held back by same-cycle stores and the DMA write to
+       its line.
+     - case ``store_queued_then_load``
+   * - S2
+     - With the response buffer full and ``dma_rsp_ready`` low, an accepted
+       DMA read waits for an entry, a later store to its line is held behind
+       it, the bank's queue fills and ``dma_wr_ready`` falls. A DMA engine
+       that takes its next response only after its write is accepted then
+       waits for ever.
+     - serious
+     - A DMA read reserves its response entry when it is accepted, and
+       ``dma_rd_ready`` is low while no entry is free, so an accepted read
+       never depends on ``dma_rsp_ready``.
+     - run ``dma`` (``dma_rsp_ready`` held low with reads and stores to one
+       line)
+   * - S3
+     - The plan did not say when ``issue_busy`` clears, and one bit can cover
+       two pending loads to the same register.
+     - serious
+     - ``issue_busy[r]`` clears at the edge after the return launch of the
+       last pending load to r, and stays set while another replay to r is
+       queued or in flight.
+     - bench assertions on every run; case ``two_loads_one_tag``
+   * - M1
+     - The replay head has a free port but needs a queued store to drain
+       first, and that store waits for an older DMA read of the line. Read
+       as "the first rule that applies", the replay head's rule holds the
+       bank every cycle, so the DMA read is never granted: a deadlock.
+     - serious
+     - When neither the replay head nor the queue head can be granted, the
+       replay head's rule does not apply and the bank goes to the next rule.
+     - case ``replay_head_waits_for_dma_read``; pipeline model
+   * - M2
+     - A DMA write and a DMA read of one line are accepted together. The
+       write is queued with a wait bit for the read, taken as older, and the
+       read then finds no older write and returns the old data.
+     - serious
+     - The DMA read counts as older than a new write only once it is out of
+       its first cycle, for slot stores and the DMA write alike.
+     - cases ``dma_read_same_step``, ``dma_write_read_bank_taken``;
+       pipeline model
+   * - M3
+     - A store to the DMA read's line is queued with the read's wait bit in
+       the cycle in which the read is granted. The bit is never cleared and
+       the store waits for ever.
+     - serious
+     - No wait bit is set for a DMA read that is granted in the same cycle,
+       as for the replay head.
+     - case ``dma_read_granted_with_new_store``; pipeline model
