@@ -1,0 +1,284 @@
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+BUILD := build
+export NUM_THREADS := 8
+
+lib_dir := $(PLATFORM_DIR)/lib/NLDM
+lef_dir := $(PLATFORM_DIR)/lef
+MACROS := fakeram_256x64 fakeram7_256x32
+
+# slow corner; lvt first (it sets the units), slvt, rvt for the clock gate, macros last
+LIB_FILES := $(foreach vt,LVT SLVT, \
+    $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(lib_dir)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(lib_dir)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(lib_dir)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(MACROS:%=$(lib_dir)/%.lib)
+LEF_FILES := $(lef_dir)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(lef_dir)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(MACROS:%=$(lef_dir)/%.lef)
+export PLATFORM_DIR LIB_FILES LEF_FILES MACROS
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE
+
+# a stage's stamp is rewritten only when the content of its inputs or its command changes,
+# so a stage reruns on new content and never on a new date alone
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(subst ','\'',$(strip $(2)))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a step with its log and wall time
+define step
+	@mkdir -p $(RESULTS_DIR)/logs
+	@echo "$(DESIGN_NAME): $(1)"
+	@start=$$(date +%s); status=0; $(2) > $(RESULTS_DIR)/logs/$(1).log 2>&1 || status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(RESULTS_DIR)/logs/times.txt; \
+	  if [ $$status -ne 0 ]; then tail -20 $(RESULTS_DIR)/logs/$(1).log; exit $$status; fi
+endef
+
+# bank partition
+bank := $(BUILD)/dmem_bank
+BANK_RTL := rtl/dmem_pkg.sv rtl/dmem_bank.sv $(wildcard rtl/dmem_bank_*.sv) rtl/dmem_bist_compare.sv \
+  rtl/dmem_clock_gate.sv rtl/dmem_secded_encode.sv rtl/dmem_secded_decode.sv \
+  rtl/dmem_sram_data.sv rtl/dmem_sram_check.sv
+BANK_SDC := $(wildcard constraints/dmem_bank_*.sdc)
+BANK_FLOW := flow/load.tcl flow/dmem_bank/settings.tcl $(BANK_SDC)
+
+$(bank)/%: export DESIGN_NAME := dmem_bank
+$(bank)/%: export RESULTS_DIR := $(bank)
+$(bank)/%: export SDC_FILE := constraints/dmem_bank_func.sdc
+$(bank)/%: export RTL_FILES := $(BANK_RTL)
+
+.PHONY: synth-bank floorplan-bank pdn-bank gp-bank place-bank timing-bank picture-bank \
+  equiv-bank equiv-bank-placed check-floorplan check-floorplan-bad clean-bank ci
+
+synth-bank: $(bank)/synth/dmem_bank.v
+floorplan-bank: $(bank)/1_floorplan.odb
+pdn-bank: $(bank)/2_pdn.odb
+gp-bank: $(bank)/4_global_place.odb
+place-bank: $(bank)/6_detail_place.odb timing-bank picture-bank
+timing-bank: $(bank)/reports/timing_func.txt $(bank)/reports/timing_bist.txt $(bank)/reports/timing_shift.txt
+picture-bank: $(bank)/placed.png
+
+$(bank)/stamps/synth: FORCE
+	$(call stamp,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl,$(synth_cmd) $(LIB_FILES))
+$(bank)/synth/dmem_bank.v: $(bank)/stamps/synth
+	$(call step,synth,$(synth_cmd))
+
+$(bank)/stamps/floorplan: $(bank)/synth/dmem_bank.v FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/dmem_bank/floorplan.tcl,$(call pnr_cmd,) $(LEF_FILES) $(LIB_FILES))
+$(bank)/1_floorplan.odb: $(bank)/stamps/floorplan
+	$(call step,1_floorplan,$(call pnr_cmd,flow/dmem_bank/floorplan.tcl))
+
+$(bank)/stamps/pdn: $(bank)/1_floorplan.odb FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/dmem_bank/pdn.tcl,$(call pnr_cmd,))
+$(bank)/2_pdn.odb: $(bank)/stamps/pdn
+	$(call step,2_pdn,$(call pnr_cmd,flow/dmem_bank/pdn.tcl))
+
+$(bank)/stamps/scan_swap: $(bank)/2_pdn.odb FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/scan_swap.tcl,$(call pnr_cmd,))
+$(bank)/3_scan_swap.odb: $(bank)/stamps/scan_swap
+	$(call step,3_scan_swap,$(call pnr_cmd,flow/scan_swap.tcl))
+
+$(bank)/stamps/global_place: $(bank)/3_scan_swap.odb FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/global_place.tcl,$(call pnr_cmd,))
+$(bank)/4_global_place.odb: $(bank)/stamps/global_place
+	$(call step,4_global_place,$(call pnr_cmd,flow/global_place.tcl))
+
+$(bank)/stamps/scan_stitch: $(bank)/4_global_place.odb FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/scan_stitch.tcl,$(call pnr_cmd,))
+$(bank)/5_scan_stitch.odb: $(bank)/stamps/scan_stitch
+	$(call step,5_scan_stitch,$(call pnr_cmd,flow/scan_stitch.tcl))
+
+$(bank)/stamps/detail_place: $(bank)/5_scan_stitch.odb FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/detail_place.tcl,$(call pnr_cmd,))
+$(bank)/6_detail_place.odb: $(bank)/stamps/detail_place
+	$(call step,6_detail_place,$(call pnr_cmd,flow/detail_place.tcl))
+
+# placed timing in each mode, at the slow corner
+$(bank)/stamps/timing_%: $(bank)/6_detail_place.odb FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/report_timing.tcl,$(call pnr_cmd,))
+$(bank)/reports/timing_%.txt: export SDC_FILE = constraints/dmem_bank_$*.sdc
+$(bank)/reports/timing_%.txt: export TIMING_MODE = $*
+$(bank)/reports/timing_%.txt: $(bank)/stamps/timing_%
+	@mkdir -p $(@D)
+	$(call step,timing_$*,$(call pnr_cmd,flow/report_timing.tcl))
+	@cp $(bank)/logs/timing_$*.log $@
+
+# picture of the placed bank
+$(bank)/placed.png: $(bank)/6_detail_place.odb flow/picture.tcl
+	@echo "dmem_bank: picture"
+	@PICTURE_DEF=$(bank)/6_detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(bank)/logs/picture.log 2>&1
+	@test -s $@
+
+# the project's own floorplan and scan check, on the placed bank
+check_floorplan = python3 scripts/check_floorplan.py --settings flow/dmem_bank/settings.tcl \
+  $(addprefix --lef ,$(LEF_FILES)) --limits signoff/dmem_bank.limits.toml
+check-floorplan: $(bank)/6_detail_place.odb
+	$(check_floorplan) $(bank)/6_detail_place.def
+
+# the same check must fail on a copy with a macro turned
+check-floorplan-bad: $(bank)/6_detail_place.odb
+	@sed '0,/fakeram7_256x32 + \(FIRM\|FIXED\|PLACED\) ( \([0-9]*\) \([0-9]*\) ) N/s//fakeram7_256x32 + \1 ( \2 \3 ) S/' \
+	  $(bank)/6_detail_place.def > $(bank)/turned_macro.def
+	@if $(check_floorplan) $(bank)/turned_macro.def; then \
+	  echo "check-floorplan-bad: the check passed a turned macro"; exit 1; \
+	else echo "check-floorplan-bad: the check failed on the turned macro, as it must"; fi
+
+# equivalence of the synthesized netlist, and of the placed one with its scan chains
+eq_synth := $(abspath $(bank))/eq_synth
+$(bank)/eq_synth.pass: $(bank)/synth/dmem_bank.v
+	@rm -rf $(eq_synth) && mkdir -p $(eq_synth)/in
+	@cp $(bank)/synth/dmem_bank.v $(eq_synth)/in/net.v
+	@cp -r $(bank)/synth/stages $(eq_synth)/in/stages
+	$(call step,eq_synth_ref,$(call eq_ref_cmd,$(eq_synth)/in/ref.v))
+	@$(call eq_job,$(eq_synth),)
+	$(call step,eq_synth,$(call equiv_cmd,$(eq_synth)))
+	@$(call equiv_verdict,$(bank)/logs/eq_synth.log) | tee $@
+
+eq_placed := $(abspath $(bank))/eq_placed
+$(bank)/eq_placed.pass: $(bank)/6_detail_place.odb
+	@rm -rf $(eq_placed) && mkdir -p $(eq_placed)/in
+	@python3 -c "import re,sys; text=open(sys.argv[1]).read(); \
+	  text=re.sub(r',\n\s*scan_out\)', ')', re.sub(r'\n\s*scan_out,', '', text, count=1), count=1); \
+	  text=re.sub(r'output (\[3:0\] )?scan_out;', r'wire \1scan_out;', text); \
+	  open(sys.argv[2],'w').write(text)" $(bank)/6_detail_place.v $(eq_placed)/in/net.v
+	@cp -r $(bank)/synth/stages $(eq_placed)/in/stages
+	$(call step,eq_placed_ref,$(call eq_ref_cmd,$(eq_placed)/in/ref.v,scan_out))
+	@$(call eq_job,$(eq_placed),$(eq_scan_job_lines))
+	$(call step,eq_placed,$(call equiv_cmd,$(eq_placed)))
+	@$(call equiv_verdict,$(bank)/logs/eq_placed.log) | tee $@
+
+equiv-bank: $(bank)/eq_synth.pass
+equiv-bank-placed: $(bank)/eq_placed.pass
+
+# the bank as the top reads it: LEF abstract and a Liberty view a corner, each in a session of its own
+VIEW_CORNERS := SS FF TT
+slow_libs := $(LIB_FILES)
+corner_libs = $(subst _SS_,_$(1)_,$(slow_libs))
+view_cmd = SDC_FILE=constraints/dmem_bank_view.sdc VIEW_CORNER=$(1) LIB_FILES="$(call corner_libs,$(1))" \
+  $(call pnr_cmd,flow/dmem_bank/timing_view.tcl)
+bank_views := $(bank)/views
+.PHONY: views-bank
+views-bank: $(bank_views)/dmem_bank.lef $(VIEW_CORNERS:%=$(bank_views)/dmem_bank_%.lib)
+
+$(bank)/stamps/abstract: $(bank)/6_detail_place.odb FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/dmem_bank/abstract.tcl,$(call pnr_cmd,))
+$(bank_views)/dmem_bank.lef: $(bank)/stamps/abstract
+	$(call step,abstract,$(call pnr_cmd,flow/dmem_bank/abstract.tcl))
+
+$(bank)/stamps/view_%: $(bank)/6_detail_place.odb FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/dmem_bank/timing_view.tcl,$(call view_cmd,$*))
+$(bank_views)/dmem_bank_%.lib: $(bank)/stamps/view_%
+	$(call step,view_$*,$(call view_cmd,$*))
+
+clean-bank:
+	rm -rf $(bank)
+
+# top: synthesis so far, with the banks as black boxes
+top := $(BUILD)/dmem
+TOP_RTL := rtl/dmem_pkg.sv $(filter-out rtl/dmem_pkg.sv,$(wildcard rtl/dmem*.sv))
+TOP_SDC := $(filter-out $(BANK_SDC),$(wildcard constraints/dmem_*.sdc))
+
+$(top)/%: export DESIGN_NAME := dmem
+$(top)/%: export RESULTS_DIR := $(top)
+$(top)/%: export SDC_FILE := constraints/dmem_func.sdc
+$(top)/%: export RTL_FILES := $(TOP_RTL)
+$(top)/%: export SYNTH_BLACKBOXES := dmem_bank
+
+.PHONY: synth-top clean-top
+synth-top: $(top)/synth/dmem.v
+
+$(top)/stamps/synth: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(synth_cmd) $(LIB_FILES) $(SYNTH_BLACKBOXES))
+$(top)/synth/dmem.v: $(top)/stamps/synth
+	$(call step,synth,$(synth_cmd))
+
+# top layout: the banks are macros, read from their placed abstract and slow-corner view
+bank_lef := $(bank_views)/dmem_bank.lef
+bank_slow_lib := $(bank_views)/dmem_bank_SS.lib
+TOP_FLOW := flow/load.tcl flow/dmem/settings.tcl $(TOP_SDC) $(bank_lef) $(bank_slow_lib)
+top_pnr_cmd = LEF_FILES="$(LEF_FILES) $(bank_lef)" LIB_FILES="$(LIB_FILES) $(bank_slow_lib)" $(call pnr_cmd,$(1))
+
+.PHONY: floorplan-top pdn-top gp-top place-top timing-top picture-top check-floorplan-top check-floorplan-top-bad
+floorplan-top: $(top)/1_floorplan.odb
+pdn-top: $(top)/2_pdn.odb
+gp-top: $(top)/4_global_place.odb
+place-top: $(top)/6_detail_place.odb timing-top picture-top
+timing-top: $(top)/reports/timing_func.txt $(top)/reports/timing_bist.txt
+picture-top: $(top)/placed.png
+
+$(top)/stamps/floorplan: $(top)/synth/dmem.v $(bank_lef) $(bank_slow_lib) FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/dmem/floorplan.tcl,$(call top_pnr_cmd,) $(LEF_FILES) $(LIB_FILES))
+$(top)/1_floorplan.odb: $(top)/stamps/floorplan
+	$(call step,1_floorplan,$(call top_pnr_cmd,flow/dmem/floorplan.tcl))
+
+$(top)/stamps/pdn: $(top)/1_floorplan.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/dmem/pdn.tcl,$(call top_pnr_cmd,))
+$(top)/2_pdn.odb: $(top)/stamps/pdn
+	$(call step,2_pdn,$(call top_pnr_cmd,flow/dmem/pdn.tcl))
+
+$(top)/stamps/scan_swap: $(top)/2_pdn.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/scan_swap.tcl,$(call top_pnr_cmd,))
+$(top)/3_scan_swap.odb: $(top)/stamps/scan_swap
+	$(call step,3_scan_swap,$(call top_pnr_cmd,flow/scan_swap.tcl))
+
+$(top)/stamps/global_place: $(top)/3_scan_swap.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/dmem/global_place.tcl,$(call top_pnr_cmd,))
+$(top)/4_global_place.odb: $(top)/stamps/global_place
+	$(call step,4_global_place,$(call top_pnr_cmd,flow/dmem/global_place.tcl))
+
+$(top)/stamps/scan_stitch: $(top)/4_global_place.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/dmem/scan_stitch.tcl,$(call top_pnr_cmd,))
+$(top)/5_scan_stitch.odb: $(top)/stamps/scan_stitch
+	$(call step,5_scan_stitch,$(call top_pnr_cmd,flow/dmem/scan_stitch.tcl))
+
+$(top)/stamps/detail_place: $(top)/5_scan_stitch.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/dmem/detail_place.tcl,$(call top_pnr_cmd,))
+$(top)/6_detail_place.odb: $(top)/stamps/detail_place
+	$(call step,6_detail_place,$(call top_pnr_cmd,flow/dmem/detail_place.tcl))
+
+# placed timing in the functional and bist modes, at the slow corner with the bank's slow view
+$(top)/stamps/timing_%: $(top)/6_detail_place.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/report_timing.tcl,$(call top_pnr_cmd,))
+$(top)/reports/timing_%.txt: $(top)/stamps/timing_%
+	@mkdir -p $(@D)
+	$(call step,timing_$*,SDC_FILE=constraints/dmem_$*.sdc TIMING_MODE=$* $(call top_pnr_cmd,flow/report_timing.tcl))
+	@cp $(top)/logs/timing_$*.log $@
+
+$(top)/placed.png: $(top)/6_detail_place.odb flow/dmem/picture.tcl
+	@echo "dmem: picture"
+	@PICTURE_DEF=$(top)/6_detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(bank_lef)" \
+	  openroad -no_splash -exit flow/dmem/picture.tcl > $(top)/logs/picture.log 2>&1
+	@test -s $@
+
+# the project's floorplan and scan check, on the placed top
+check_floorplan_top = python3 scripts/check_floorplan.py --top --settings flow/dmem/settings.tcl \
+  $(addprefix --lef ,$(LEF_FILES) $(bank_lef)) --limits signoff/dmem.limits.toml --bumps $(top)/bumps.toml
+check-floorplan-top: $(top)/6_detail_place.odb
+	$(check_floorplan_top) $(top)/6_detail_place.def
+
+# the same check must fail on a copy with a south bank turned to face the die edge
+check-floorplan-top-bad: $(top)/6_detail_place.odb
+	@sed 's/^\( *- u_bank1 dmem_bank + [A-Z]* ( [0-9]* [0-9]* )\) FS/\1 N/' $(top)/6_detail_place.def > $(top)/turned_bank.def
+	@if cmp -s $(top)/6_detail_place.def $(top)/turned_bank.def; then echo "check-floorplan-top-bad: no bank turned"; exit 1; fi
+	@if $(check_floorplan_top) $(top)/turned_bank.def; then \
+	  echo "check-floorplan-top-bad: the check passed a turned bank"; exit 1; \
+	else echo "check-floorplan-top-bad: the check failed on the turned bank, as it must"; fi
+
+clean-top:
+	rm -rf $(top)
+
+# the checks of every landing, which .ci/run calls
+ci:
+	scripts/ci.sh
+
+include model/model.mk

@@ -1,0 +1,53 @@
+set checkpoint 5_scan_stitch
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set start_cells [llength [$block getInsts]]
+
+# The fences have guided global placement. Legalizing within them would carry
+# the cells that repairs add, or that stand at a fence's edge, out of it and
+# far from their pins, so from here on every cell only moves locally.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# port buffers, then slew, load and fan-out, then setup
+buffer_ports -buffer_cell $port_buffer
+repair_design
+repair_timing -setup
+puts "detail place: [expr {[llength [$block getInsts]] - $start_cells}] cells added by the repairs"
+
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 5 -digits 1
+
+# cells of the top, taps, endcaps and banks aside, and their threshold mix
+array set vt_cells {L 0 SL 0 R 0}
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne $tap_cell && [regexp {_ASAP7_75t_(L|SL|R)$} $master -> vt]} {
+    incr vt_cells($vt)
+    incr logic_cells
+  }
+}
+puts [format "vt mix: %d cells, lvt %d, slvt %d (%.1f%%), rvt %d" $logic_cells \
+  $vt_cells(L) $vt_cells(SL) [expr {100.0 * $vt_cells(SL) / $logic_cells}] $vt_cells(R)]
+
+write_db $results/6_detail_place.odb
+write_def $results/6_detail_place.def
+write_verilog -remove_cells [list $tap_cell] $results/6_detail_place.v

@@ -1,0 +1,101 @@
+set checkpoint 1_floorplan
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and m5 straps in the top's rows; m6 over everything, one pair to each bus corridor
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+set m6_pitch [expr {$corridor_height + 2 * $m6_width + $m6_spacing}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset [expr {$corridor_height / 2}] -snap_to_grid
+
+# mesh to the bumps, each net's straps halfway between the other's
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch \
+  -offset [expr {$m7_pitch / 4}] -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] -pitch $upper_pitch \
+  -offset [expr {$upper_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] -pitch $upper_pitch \
+  -offset [expr {$upper_pitch / 4}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Via arrays at the default cut pitch break the V6 spacing rule between m6
+# and m7, and the sign-off's wire check between m8 and m9, so these two
+# connects space their cuts out.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# banks: their m5 straps meet the m6 straps that cross them
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -halo 0
+add_pdn_connect -grid bank -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# bumps on a square grid, vdd and vss alternating like a chessboard; each
+# feeds the m9 straps of its net under its pad, where it is a source point
+proc strap_centres {net layer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+  return $straps
+}
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set straps(VDD) [strap_centres VDD M9]
+set straps(VSS) [strap_centres VSS M9]
+set points(VDD) {}
+set points(VSS) {}
+set bumps 0
+for {set row 0} {($row + 0.5) * $bump_pitch < $die_height} {incr row} {
+  for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
+    set x [expr {($column + 0.5) * $bump_pitch}]
+    set y [expr {($row + 0.5) * $bump_pitch}]
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set found 0
+    foreach strap $straps($net) {
+      lassign $strap strap_x y1 y2
+      if {abs($strap_x - $x) <= $bump_pad / 2 && $y1 <= $y && $y <= $y2} {
+        lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $y]
+        incr found
+      }
+    }
+    if {!$found} {
+      error "pdn: no $net strap on M9 under the bump at $x $y"
+    }
+    incr bumps
+  }
+}
+set file [open $results/bumps.toml w]
+puts $file "# supply bumps of the top, one source point on each strap of the bump's net under its pad"
+puts $file "# written by flow/dmem/pdn.tcl from the grid of 2_pdn.odb"
+puts $file {[power]}
+foreach net {VDD VSS} {
+  puts $file "sources.$net = \[\n  [join $points($net) ",\n  "]\n\]"
+}
+close $file
+puts "pdn: $bumps bumps, [llength $points(VDD)] VDD and [llength $points(VSS)] VSS source points, in $results/bumps.toml"
+
+write_db $results/2_pdn.odb
+write_def $results/2_pdn.def

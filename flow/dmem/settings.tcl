@@ -1,0 +1,86 @@
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_margin 1.08
+
+# banks: two rows of four; each column holds a pair, bank 2c north and 2c+1
+# south, since the return crossbar and the dma multiplexer join a pair in
+# their first gates
+set bank_master dmem_bank
+set bank_columns {{u_bank0 u_bank1} {u_bank2 u_bank3} {u_bank4 u_bank5} {u_bank6 u_bank7}}
+# north row pins face south, south row pins face north: every bank faces the spine
+set north_orient R0
+set south_orient MX
+set gap_limit 12.0
+# height over width of the die within one plus or minus this
+set aspect_tolerance 0.1
+set bank_halo 0.54
+# a bank origin x on this step keeps its m3 and m5 pins on the top's tracks
+set bank_step_x 0.432
+# north origins on this step keep the m4 side pins on the top's tracks (m4 pitch and offset below)
+set bank_step_y 2.16
+set side_pin_pitch 0.048
+set side_pin_offset 0.012
+
+# strips along the west and east edges, sized from the logic they hold, at
+# low utilizations: the arbitration loop needs a compact block beside the
+# spine, and the return ports crowd where the crossbar meets the east strip
+set west_utilization 0.35
+set east_utilization 0.2
+set strip_min_width 5.4
+# instance name prefixes of the registers of each part of the floorplan
+set arbiter_cells {u_arbiter.}
+set south_cells {u_ahb. u_regs. u_bist. u_core_reset u_fabric_reset}
+set dma_cells {u_return.g_entry u_return.write_pointer u_return.read_pointer u_return.count}
+set east_cells {u_return.g_port u_return.ret_valid}
+set spine_cells {u_return.g_bank u_return.bank_valid u_return.pipe_ u_return.err_}
+# fences and the parts they hold; of the parts named here the logic that feeds the registers joins too
+set fences {west arbiter south {south dma} east east}
+set fence_cones {arbiter south}
+# each bank's return registers, by name, fenced in front of the bank at this
+# density, and checked within this distance of the spine
+set return_cells {u_return.g_bank[%d].}
+set return_density 0.5
+set return_reach 100.0
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins: west and east edges on the horizontal layers, south edge on the vertical ones
+set pin_layers_side {M4 M6}
+set pin_layers_south {M5 M7}
+# south pins from the west edge to this far past the west strip; slot controls this far either side of the spine
+set south_pin_reach 40.0
+set control_pin_reach 40.0
+
+# supply: rails on m1 and m2; m5 straps in the top's rows, m6 straps that join
+# the banks' m5 straps between the bus corridors, then an m7, m8, m9 mesh to the bumps
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.16
+set m5_offset 1.0
+set m6_width 0.288
+set m6_spacing 0.096
+set corridor_height 20.0
+set m7_width 0.544
+set m7_pitch 10.8
+set upper_width 1.6
+set upper_pitch 10.8
+set bump_pitch 50.0
+set bump_pad 16.0
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# the top's own chains are 32 to 47, divided between its two clocks
+set scan_chains 16
+set scan_first_chain 32
+set scan_chain_limit 1000
+set scan_clocks {clk hclk}
+
+set place_density 0.6
+set port_buffer BUFx3_ASAP7_75t_L
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}
+set sync_first_stages {u_ahb.u_ack_sync.meta* u_regs.u_req_sync.meta*}
