@@ -267,8 +267,10 @@ high in the cycle after edge n+6, on the load's own slot port.
 A load that loses its bank is not refused. It goes to an 8-entry replay queue
 and ``issue_busy[tag]`` is set from the next edge (edge n+1) on. The issue
 stage holds every operation that reads or writes a register whose busy bit is
-set. The replayed load returns later on the lowest return port that no
-winning load of that cycle uses, with its tag. ``issue_busy[r]`` clears at the
+set. A replayed load returns later with its tag, in the cycle in which the
+winning loads of some later packet return. It uses the lowest port whose slot
+in that packet carries no load, or carries a load to the replayed load's
+bank (that load then loses). ``issue_busy[r]`` clears at the
 edge after the return of the last pending load to register r, so the bit is
 still set in the cycle in which ``retR_valid`` carries that return. A load
 captured with an empty replay queue that loses, and whose bank is free in the

@@ -1,0 +1,57 @@
+`timescale 1ns/1ps
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [256];
+
+  // stuck-at fault planted by +sram_fault=bank,macro,line,bit,value
+  bit fault_on = 1'b0;
+  int fault_line = 0;
+  int fault_bit = 0;
+  bit fault_value = 1'b0;
+
+  function automatic bit path_has(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string arg;
+    string path;
+    int bank, macro, line, bit_index, value;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", arg) &&
+        $sscanf(arg, "%d,%d,%d,%d,%d", bank, macro, line, bit_index, value) == 5 &&
+        macro < 4 && path_has(path, $sformatf("u_bank%0d.u_data%0d", bank, macro))) begin
+      fault_on = 1'b1;
+      fault_line = line;
+      fault_bit = bit_index;
+      fault_value = value[0];
+      $display("sram fault: %s line %0d bit %0d stuck at %0d", path, line, bit_index, value);
+    end
+  end
+
+  function automatic logic [63:0] stuck(input logic [7:0] addr, input logic [63:0] word);
+    logic [63:0] result = word;
+    if (fault_on && int'(addr) == fault_line) result[fault_bit] = fault_value;
+    return result;
+  endfunction
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) mem[addr_in] <= stuck(addr_in, wd_in);
+      rd_out <= stuck(addr_in, mem[addr_in]);
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
