@@ -382,3 +382,97 @@ the floorplan and stitched by location after the first global placement. A
 chain holds at most 1,000 flip-flops. Each bank has four chains of its own,
 which the top connects to ``scan_in[4b+3:4b]`` and ``scan_out[4b+3:4b]``, and
 the top's own registers form chains 32 to 47.
+
+Sizes
+-----
+
+``WQ_DEPTH`` is 6, the value in the required range of 2 to 6 that brings the
+bank nearest its planned 18,000 cells. The first synthesis of each level gave
+these counts (run 01).
+
+================  ======================  =========  ===========
+Level             Cells at synthesis      Registers  Plan
+================  ======================  =========  ===========
+``dmem_bank``     16,827                  3,740      18,000
+``dmem``          37,118 (banks aside)    9,821      16,000
+================  ======================  =========  ===========
+
+The bank's queue data take 288 flip-flops an entry, 2,592 at nine entries.
+The top's count is set by the eight write-queue books (about 13,600 cells),
+the capture and store data registers of the west strip, and the return path
+(about 11,600 cells: eight edge-5 return registers of 266 bits, three port
+registers and four response entries). It is above the plan's ceiling of
+32,000, which is an open item.
+
+Floorplan
+---------
+
+The die is 360.5 x 363.4 um. The eight banks stand in two rows of four. The
+north row is placed R0 with its pins on its south edge and the south row MX
+with its pins on its north edge, so every bank faces the spine, the
+horizontal channel between the rows. Column c holds banks 2c (north) and
+2c+1 (south), since the return crossbar and the DMA multiplexer join those
+pairs in their first gates. The columns are 11.61 um apart and the spine is
+11.88 um high, within the 12 um limit on every gap between partitions.
+
+================  ===========  =============================================
+Region            Size (um)    Contents
+================  ===========  =============================================
+west strip        36.5 wide    slot capture, arbiters, replay queue, busy
+                               scoreboard, write-queue books, edge-1 store
+                               data; at its south end the DMA port, AHB
+                               slave, registers, BIST and reset
+                               synchronizers
+spine             11.88 high   store and command buses with their repeaters,
+                               the edge-5 return register of each bank
+column channels   11.61 wide   repeaters
+east strip        10.3 wide    return port registers of edge 6
+================  ===========  =============================================
+
+The bank's core is sized from its synthesized cell area, with the scan
+flip-flops that replace its flip-flops, and the macro area, at 52%
+utilization:
+
+.. math::
+
+   A_{core} = \frac{2{,}553 + 273 + 3{,}160}{0.52} = 11{,}510\ \mu m^2
+
+which at the plan's shape gives 67.0 x 172.3 um. The five macros sit at the
+bank's north end in two rows, the data macros in pairs mirrored about 10 um
+pin channels that open toward the logic, since each macro has its pins on one
+side. The check macro stands beside the north pair with its pins on a 6 um
+channel. The logic lies between the macros and the south edge. The signal
+pins are on M3 and M5 along the south edge, grouped by byte lane under the
+macro column that uses them, and on M4 along the south 30 um of the side
+edges for the commands and results.
+
+The west pins (``slot*``, ``issue_*``) are spread along the west edge, the
+east pins (``ret*``) along the east edge, and the south pins along the south
+edge next to the west strip. Partitions route on M1 to M5 and the top on M1
+to M7. M8 and M9 carry power only. The bank grid has M1 and M2 rails and M5
+straps, which are its supply pins. The top joins them with M6 straps between
+the bus corridors, and M7, M8 and M9 form a mesh up to bumps on a 50 um grid,
+VDD and VSS alternating.
+
+Clocking
+--------
+
+``clk`` enters at the south edge. The clock tree is not built yet. Its plan:
+the root rises through the middle column channel to the spine, is balanced
+along the spine and into the strips, and each bank's clock pin is driven
+earlier than the top's registers by the bank's own insertion delay, taken
+from the bank's timing view, so that the registers on both sides of a
+crossing are clocked together. ``hclk`` drives only the AHB slave and its
+synchronizers at the south end of the west strip.
+
+Verification
+------------
+
+Two Murphi models check the arbitration rules (see the models' notes for
+their sizes and what they leave out). A Python reference model gives the
+expected data of the directed cases in ``tests/cases``. The self-checking
+testbench drives only the ports and checks every return against an
+acceptance-order memory model. Its workload run is the power virus of the
+requirements: every packet makes three accesses to distinct banks,
+alternating full-line stores and loads with LFSR data, and the DMA writes one
+line to an idle bank every cycle.
