@@ -38,3 +38,6 @@ eq_scan_job_lines = echo "constants: {scan_en: 0}";
 
 # the verdict line of an equivalence log
 equiv_verdict = grep -h "Verdict" $(1)
+
+# a constraint that matched no object, as the layout tool reports it
+unmatched_constraints = grep -H -E "\[WARNING STA-[0-9]+\] .* not found" $(1)
