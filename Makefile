@@ -132,6 +132,29 @@ check-floorplan-bad: $(bank)/6_detail_place.odb
 	@if $(check_floorplan) $(bank)/turned_macro.def; then \
 	  echo "check-floorplan-bad: the check passed a turned macro"; exit 1; \
 	else echo "check-floorplan-bad: the check failed on the turned macro, as it must"; fi
+	@sed 's/\(- u_check\.u_ram fakeram7_256x32 + [A-Z]* ( \)[0-9]* /\1 30000 /' \
+	  $(bank)/6_detail_place.def > $(bank)/overlapped_macro.def
+	@if cmp -s $(bank)/6_detail_place.def $(bank)/overlapped_macro.def; then echo "check-floorplan-bad: no macro moved"; exit 1; fi
+	@if $(check_floorplan) $(bank)/overlapped_macro.def | grep "macro_overlaps .* MISS" > /dev/null; then \
+	  echo "check-floorplan-bad: the check failed on the overlapping macro, as it must"; \
+	else echo "check-floorplan-bad: the check passed an overlapping macro"; exit 1; fi
+
+# every constraint of every mode matched an object in the placed bank
+.PHONY: check-constraints-bank check-constraints-bad
+check-constraints-bank: timing-bank
+	@if $(call unmatched_constraints,$(bank)/logs/1_floorplan.log $(bank)/logs/6_detail_place.log $(bank)/logs/timing_*.log); then \
+	  echo "check-constraints-bank: a constraint matched nothing"; exit 1; \
+	else echo "check-constraints-bank: every constraint matched"; fi
+
+# the same check must fail on constraints that name a port the bank lacks
+check-constraints-bad: $(bank)/6_detail_place.odb
+	@mkdir -p $(bank)/bad
+	@sed 's/get_ports bist_en/get_ports bist_enable/' constraints/dmem_bank_func.sdc > $(bank)/bad/func.sdc
+	@SDC_FILE=$(bank)/bad/func.sdc TIMING_MODE=func DESIGN_NAME=dmem_bank RESULTS_DIR=$(bank) \
+	  $(call pnr_cmd,flow/report_timing.tcl) > $(bank)/bad/timing.log 2>&1 || true
+	@if $(call unmatched_constraints,$(bank)/bad/timing.log) > /dev/null; then \
+	  echo "check-constraints-bad: the check found the unmatched port, as it must"; \
+	else echo "check-constraints-bad: the check missed an unmatched port"; exit 1; fi
 
 # equivalence of the synthesized netlist, and of the placed one with its scan chains
 eq_synth := $(abspath $(bank))/eq_synth

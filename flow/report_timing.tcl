@@ -14,3 +14,8 @@ report_tns -min
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# every endpoint has a constraint in this mode
+if {![check_setup -verbose -unconstrained_endpoints]} {
+  error "mode $::env(TIMING_MODE): unconstrained endpoints"
+}

@@ -122,7 +122,9 @@ module dmem_bank
   logic [LINE_BITS-1:0] s2_data;
   logic [BE_BITS-1:0]   s2_be;
 
-  assign s2_load = cmd_valid & cmd_write & ~bist_en;
+  // the gate stays live in bist mode too: with the bist select held by case analysis, a gate
+  // enable that depended on it would stop the clock and leave these registers untimed
+  assign s2_load = cmd_valid & cmd_write;
 
   dmem_clock_gate u_s2_gate (
     .clk     (clk),

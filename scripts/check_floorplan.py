@@ -560,6 +560,17 @@ def main():
         covered = any(b[0] <= front[0] + halo and b[2] >= front[2] - halo and b[1] <= y1 and b[3] >= y2 for b in blockages)
         check.figure(f"keep-out {name}", "yes" if covered else "no", covered, "channel under a placement blockage")
 
+    # legal macros: inside the core, apart from each other, on the placement grid
+    outside = [n for n, m in macros.items() if m["box"][0] < core[0] - 0.001 or m["box"][1] < core[1] - 0.001
+               or m["box"][2] > core[2] + 0.001 or m["box"][3] > core[3] + 0.001]
+    check.figure("macros_outside_core", len(outside), not outside, "every macro inside the core")
+    names = sorted(macros)
+    crossing = [f"{a}/{b}" for i, a in enumerate(names) for b in names[i + 1:] if overlaps(macros[a]["box"], macros[b]["box"])]
+    check.figure("macro_overlaps", len(crossing), not crossing, "no two macros overlap")
+    site_width = float(settings["site_width"])
+    off_grid = [n for n, m in macros.items() if abs(((m["box"][0] - core[0]) / site_width) - round((m["box"][0] - core[0]) / site_width)) > 0.01]
+    check.figure("macros_off_sites", len(off_grid), not off_grid, "every macro on a site boundary")
+
     # no cell within the halo of a macro
     near = 0
     for name, cell in components.items():

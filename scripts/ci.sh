@@ -41,6 +41,8 @@ check bank-sources signoff_check bank_sources signoff/dmem_bank.toml --only lock
 check top-sources signoff_check top_sources signoff/dmem.toml --only lock,design,bench,mutants \
     --out build/signoff/ci_top
 check bank-placement make place-bank
+check bank-constraints make check-constraints-bank
+check bank-constraints-fail-on-bad-input make check-constraints-bad
 check bank-equivalence make equiv-bank-placed
 check bank-early signoff_check bank_early signoff/dmem_bank.toml --early build/dmem_bank/6_detail_place.def \
     --out build/signoff/early_bank
