@@ -58,7 +58,7 @@
       "+test=dma",
       "+test=ecc",
       "+test=bist",
-      "+test=bist_fault +sram_fault=5,2,77,13,1",
+      "+test=bist_fault +sram_fault=0,4,77,13,1",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",

@@ -975,7 +975,7 @@ module dmem_tb;
   endfunction
 
   task automatic test_ecc();
-    logic [10:0] x = line_of(1, 70);
+    logic [10:0] x = line_of(0, 70);
     logic [10:0] y = line_of(2, 71);
     logic [10:0] z = line_of(5, 72);
     logic [10:0] w = line_of(6, 73);
