@@ -1,0 +1,67 @@
+# Astilbe-DMEM
+
+Astilbe-DMEM is the 64 KB vector data memory of a baseband DSP core: eight
+banks of 256-bit lines with a SEC-DED code on every 64-bit word, three line
+accesses per cycle from the issue stage, load replay instead of packet
+stalls, a DMA port and AHB-Lite registers for BIST, ECC and statistics. It is
+built in ASAP7 at 900 MHz in two levels: the bank partition `dmem_bank`,
+placed eight times, and the top `dmem`.
+
+![Placed top, run 03](runs/dmem_placed.png)
+
+The design is **not signed off**. It has been synthesized and placed at both
+levels. No clock tree, routing or sign-off run exists yet.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock | 1.111 ns at SS | placed WNS 0: bank +29.8 ps, top +11.6 ps, ideal clocks | 02, 03 |
+| Winning load, capture to east edge | 6 edges, every bank | see the testbench's workload figures | bench `workload` |
+| Grant to busy update and next replay | 1 cycle | see the testbench's workload figures | bench `workload` |
+| Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | see the testbench's workload figures | bench `workload` |
+| Utilization in the partitions | 52% | 54.4% | 02 |
+| Outline | near square | 360.5 x 363.4 um | 03 |
+| Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 03 |
+| SLVT share | 25% at most | bank 8.1%, top 11.9% | 02, 03 |
+| Bank cells | 18,000 planned | 16,827 | 01 |
+| Top cells | 16,000 planned, 32,000 ceiling | 37,118 (over) | 01 |
+| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | not run | |
+| Setup and hold after the IR fixes, every mode, SS and FF | met | not run | |
+
+The run records are in [runs/](runs/runs.rst).
+
+## Build and test
+
+The project needs the installed `signoff` command, which is its sign-off,
+and the synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), with the ASAP7 platform of the flow
+scripts in `$FLOW_HOME`. The test command is
+
+    make ci
+
+which runs the sign-off command's source checks (lock, design, bench,
+mutants) at both levels, the bank's flow through detailed placement with its
+equivalence proof, the early sign-off of both levels, and the floorplan
+check. Other targets:
+
+| Target | Result |
+|---|---|
+| `make place-bank`, `make place-top` | each level through detailed placement, in `build/` |
+| `make views-bank` | the bank's LEF abstract and timing views |
+| `make equiv-bank-placed` | the placed bank proved equal to the RTL |
+| `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets |
+| `make -f model/model.mk model` | the Murphi models (outside CI, needs `rumur`) |
+
+## Documents
+
+- [doc/spec.rst](doc/spec.rst): the design specification.
+- [doc/interface.rst](doc/interface.rst): ports, registers, ordering and resets.
+- [doc/design_review.rst](doc/design_review.rst): review findings and their tests.
+- [model/README.rst](model/README.rst): the protocol models.
+- [tb/README.rst](tb/README.rst): the testbench runs.
+
+## Open items
+
+`signoff/pending` lists every check that is not met, with its figure and
+cause.
