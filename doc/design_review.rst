@@ -109,7 +109,8 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
      - serious
      - The spine is a 12 um channel. The top's cells go in the spine, the
        column channels and two strips along the west and east die edges.
-     - the floorplan check (not run on the top yet)
+     - the floorplan check on the placed top (run 03): columns 11.61 um
+       apart, spine 11.88 um
    * - R10
      - The top's own structures come to about 20,000 cells, above the
        16,000 estimate.
@@ -124,14 +125,16 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
      - None. The range applies to ``WQ_DEPTH``, the entries that a store
        burst fills before the hold rises. A queue of two entries could never
        take the three stores of the last packet accepted with the hold low.
-     - case ``burst_hold``, which counts the packets of a burst to one bank
-       before the hold
+     - not covered yet: no run counts the packets of a store burst to one
+       bank before the hold rises; the testbench checks the hold only
+       through the data and the ``HOLD_CYCLES`` counter
    * - R12
      - M7 is vertical, so the buses cannot run west to east on M7.
      - minor
      - The buses run west to east on M6 in corridors over the bank rows. M7
        carries drops and north-south runs, and IR fixes go on M7 to M9.
-     - the top's global route (not run yet)
+     - the top's global route (not run yet: the top is placed, not
+       routed)
    * - S1
      - A bank's queue holds a store to line B. The packet brings a store to
        line A of that bank in slot 0 and a load of A in slot 1. The store is

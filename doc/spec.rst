@@ -454,6 +454,33 @@ straps, which are its supply pins. The top joins them with M6 straps between
 the bus corridors, and M7, M8 and M9 form a mesh up to bumps on a 50 um grid,
 VDD and VSS alternating.
 
+Timing margins
+--------------
+
+Every path below is budgeted against the 1,111 ps period less 35 ps of setup
+uncertainty, at the SS corner with 5% derates.
+
+========================  ==========  ================================================
+Path                      Budget      What is left
+========================  ==========  ================================================
+west ports to edge 0      500 ps in   541 ps for the bank decode and the capture
+edge 0 to ``issue_hold``  555 ps out  521 ps from the registers through the hold terms
+edge 1 to bank edge 2     611 ps in   465 ps in the bank for the write-data select
+                                      and setup; the top has 611 ps to cross the spine
+bank edge 4 to edge 5     444 ps out  632 ps in the bank from its clock; 444 ps of wire
+                                      to the return register beside the bank
+SRAM read, edge 3 to 4    --          about 800 ps for decode and correction after a
+                                      240 ps clock-to-output (218 ps typical plus 10%)
+edge 6 to east ports      445 ps out  the port registers drive the ports directly
+DMA ports                 610 ps      466 ps for the response multiplexer after its
+                                      registers, and 466 ps into the capture
+========================  ==========  ================================================
+
+The bank's port budgets (611 ps in, 444 ps out) are its own and are held by
+its sign-off configuration. The SRAM models have a typical view only, so
+their delays carry a 10% derate, and every slack that rests on them is an
+estimate.
+
 Clocking
 --------
 

@@ -976,7 +976,7 @@ module dmem_tb;
 
   task automatic test_ecc();
     logic [10:0] x = line_of(0, 70);
-    logic [10:0] y = line_of(2, 71);
+    logic [10:0] y = line_of(7, 71);
     logic [10:0] z = line_of(5, 72);
     logic [10:0] w = line_of(6, 73);
     logic [10:0] p = line_of(3, 74);

@@ -17,9 +17,9 @@ levels. No clock tree, routing or sign-off run exists yet.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock | 1.111 ns at SS | placed WNS 0: bank +29.8 ps, top +11.6 ps, ideal clocks | 02, 03 |
-| Winning load, capture to east edge | 6 edges, every bank | see the testbench's workload figures | bench `workload` |
-| Grant to busy update and next replay | 1 cycle | see the testbench's workload figures | bench `workload` |
-| Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | see the testbench's workload figures | bench `workload` |
+| Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
+| Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
+| Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
 | Utilization in the partitions | 52% | 54.4% | 02 |
 | Outline | near square | 360.5 x 363.4 um | 03 |
 | Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 03 |
@@ -29,7 +29,9 @@ levels. No clock tree, routing or sign-off run exists yet.
 | Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | not run | |
 | Setup and hold after the IR fixes, every mode, SS and FF | met | not run | |
 
-The run records are in [runs/](runs/runs.rst).
+The bench figures come from the sign-off command's bench check
+(`signoff run signoff/dmem_bank.toml --only bench`), which runs the workload
+on the RTL. The run records are in [runs/](runs/runs.rst).
 
 ## Build and test
 
