@@ -1,0 +1,98 @@
+BUILD ?= build
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECK_THREADS ?= 3
+CHECK_SEEDS ?= 1 2 3
+CHECKS_DIR ?= $(BUILD)/checks
+
+cell_models := $(PLATFORM_DIR)/verilog/stdcell
+rvt_models := $(wildcard $(cell_models)/asap7sc7p5t_*_RVT_TT_*.v)
+sram_models := tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
+
+sim_cmd = poppy sim -nospecify --threads $(CHECK_THREADS) --seed $(2) -f $(1)
+
+# one simulation: $(1) file list, $(2) seed, $(3) log, $(4) line that a pass prints
+run_sim = (start=$$(date +%s); status=0; $(call sim_cmd,$(1),$(2)) > $(3) 2>&1 || status=$$?; \
+  grep -E "^(RESET_X|SCAN_SHIFT|MISMATCH|UNKNOWN|ERROR|chain| +[0-9]+ +[0-9]+ )" $(3) | head -20; \
+  echo "$(3): exit $$status after $$(( $$(date +%s) - start )) s"; \
+  if [ $$status -ne 0 ] || ! grep -q "$(4)" $(3); then echo "FAIL (log in $(3))"; exit 1; fi)
+
+.PHONY: check-reset-x check-reset-x-bad check-scan-bank check-scan-bank-bad
+
+# reset from X: the top RTL with the SRAM models and the kit's clock gate model
+reset_dir := $(CHECKS_DIR)/reset_x
+reset_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+reset_files = $(1) $(sram_models) $(cell_models)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/reset_x_tb.sv
+
+check-reset-x:
+	@mkdir -p $(reset_dir)
+	@printf '%s\n' $(call reset_files,$(reset_rtl)) --top reset_x_tb > $(reset_dir)/files.f
+	@for seed in $(CHECK_SEEDS); do \
+	  $(call run_sim,$(reset_dir)/files.f,$$seed,$(reset_dir)/seed$$seed.log,RESET_X: PASS) || exit 1; \
+	done
+
+# the response buffer count without its reset must leave dma_rsp_valid unknown
+reset_bad_dir := $(CHECKS_DIR)/reset_x_bad
+
+check-reset-x-bad:
+	@mkdir -p $(reset_bad_dir)
+	@sed "/read_pointer <= '0;/{n;/count <= '0;/d}" rtl/dmem_return.sv > $(reset_bad_dir)/dmem_return.sv
+	@if cmp -s rtl/dmem_return.sv $(reset_bad_dir)/dmem_return.sv; then echo "check-reset-x-bad: no reset removed"; exit 1; fi
+	@printf '%s\n' $(call reset_files,$(subst rtl/dmem_return.sv,$(reset_bad_dir)/dmem_return.sv,$(reset_rtl))) \
+	  --top reset_x_tb > $(reset_bad_dir)/files.f
+	@status=0; $(call sim_cmd,$(reset_bad_dir)/files.f,1) > $(reset_bad_dir)/sim.log 2>&1 || status=$$?; \
+	  grep -E "^RESET_X" $(reset_bad_dir)/sim.log; \
+	  if [ $$status -ne 0 ] && grep -q "RESET_X: FAIL, a control output was unknown" $(reset_bad_dir)/sim.log; then \
+	    echo "check-reset-x-bad: the check failed on the missing reset, as it must"; \
+	  else echo "check-reset-x-bad: the check passed a missing reset (exit $$status)"; exit 1; fi
+
+# scan shift: the placed bank with LVT and SLVT models renamed from the kit's RVT ones,
+# since the kit ships behavioural models for RVT only
+scan_dir := $(CHECKS_DIR)/scan_bank
+scan_netlist := $(BUILD)/dmem_bank/6_detail_place.v
+scan_models := $(CHECKS_DIR)/models
+
+define scan_models_cmd
+	@mkdir -p $(scan_models)
+	@test -n "$(rvt_models)" || { echo "no cell models in $(cell_models)"; exit 1; }
+	@for model in $(rvt_models); do for vt in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(scan_models)/$$(basename $$model .v)_as_$$vt.v; \
+	done; done
+endef
+
+# $(1) folder, $(2) netlist, $(3) folder of the chains' include
+scan_files = printf '%s\n' $(rvt_models) $(scan_models)/*.v $(sram_models) $(2) tests/scan_shift_tb.sv \
+  +incdir+$(3) --top scan_shift_tb > $(1)/files.f
+
+check-scan-bank: $(BUILD)/dmem_bank/6_detail_place.odb
+	$(scan_models_cmd)
+	@mkdir -p $(scan_dir)
+	python3 tests/scan_chains.py $(scan_netlist) --include $(scan_dir)/scan_chains.svh
+	@$(call scan_files,$(scan_dir),$(scan_netlist),$(scan_dir))
+	@$(call run_sim,$(scan_dir)/files.f,1,$(scan_dir)/sim.log,SCAN_SHIFT: PASS)
+
+# copies with two links of chain 0 swapped and one link of chain 1 cut: the trace must refuse
+# each, and the simulation must miss the good netlist's chains in each
+scan_bad_dir := $(CHECKS_DIR)/scan_bank_bad
+
+check-scan-bank-bad: $(BUILD)/dmem_bank/6_detail_place.odb
+	$(scan_models_cmd)
+	@mkdir -p $(scan_bad_dir)
+	@python3 tests/scan_chains.py $(scan_netlist) --include $(scan_bad_dir)/scan_chains.svh > $(scan_bad_dir)/trace.log
+	@for fault in swap cut; do \
+	  rm -f $(scan_bad_dir)/$$fault.v; \
+	  python3 tests/scan_chains.py $(scan_netlist) --include $(scan_bad_dir)/unused.svh \
+	    --break $$fault --output $(scan_bad_dir)/$$fault.v > $(scan_bad_dir)/$$fault.break.log \
+	    || { cat $(scan_bad_dir)/$$fault.break.log; exit 1; }; \
+	  tail -1 $(scan_bad_dir)/$$fault.break.log; \
+	  if cmp -s $(scan_netlist) $(scan_bad_dir)/$$fault.v; then echo "check-scan-bank-bad: no link changed"; exit 1; fi; \
+	  if python3 tests/scan_chains.py $(scan_bad_dir)/$$fault.v --include $(scan_bad_dir)/$$fault.svh \
+	    > $(scan_bad_dir)/$$fault.trace.log; then \
+	    echo "check-scan-bank-bad: the trace passed the $$fault copy"; exit 1; fi; \
+	  grep "SCAN_TRACE" $(scan_bad_dir)/$$fault.trace.log; \
+	  $(call scan_files,$(scan_bad_dir),$(scan_bad_dir)/$$fault.v,$(scan_bad_dir)); \
+	  status=0; $(call sim_cmd,$(scan_bad_dir)/files.f,1) > $(scan_bad_dir)/$$fault.sim.log 2>&1 || status=$$?; \
+	  grep -E "SCAN_SHIFT|MISMATCH" $(scan_bad_dir)/$$fault.sim.log; \
+	  if [ $$status -ne 0 ] && grep -q "SCAN_SHIFT: FAIL" $(scan_bad_dir)/$$fault.sim.log; then \
+	    echo "check-scan-bank-bad: the simulation failed on the $$fault copy, as it must"; \
+	  else echo "check-scan-bank-bad: the simulation passed the $$fault copy (exit $$status)"; exit 1; fi; \
+	done
