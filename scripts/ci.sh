@@ -36,9 +36,9 @@ signoff_check() {
 }
 
 check cases-current python3 model/dmem_ref.py --check
-check bank-sources signoff_check bank_sources signoff/dmem_bank.toml --only lock,design,bench,mutants \
+check bank-sources signoff_check bank_sources signoff/dmem_bank.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci_bank
-check top-sources signoff_check top_sources signoff/dmem.toml --only lock,design,bench,mutants \
+check top-sources signoff_check top_sources signoff/dmem.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci_top
 check bank-placement make place-bank
 check bank-constraints make check-constraints-bank

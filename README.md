@@ -24,6 +24,7 @@ levels. No clock tree, routing or sign-off run exists yet.
 | Outline | near square | 360.5 x 363.4 um | 03 |
 | Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 03 |
 | SLVT share | 25% at most | bank 8.1%, top 11.9% | 02, 03 |
+| Coverage of the RTL | 90% of lines and branches | top 99.3% and 97.8%, bank 97.5% and 97.3% | sign-off coverage check |
 | Bank cells | 18,000 planned | 16,827 | 01 |
 | Top cells | 16,000 planned, 32,000 ceiling | 37,118 (over) | 01 |
 | Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | not run | |
@@ -43,7 +44,7 @@ scripts in `$FLOW_HOME`. The test command is
     make ci
 
 which runs the sign-off command's source checks (lock, design, bench,
-mutants) at both levels, the bank's flow through detailed placement with its
+mutants, coverage) at both levels, the bank's flow through detailed placement with its
 equivalence proof, the early sign-off of both levels, and the floorplan
 check. Other targets:
 
