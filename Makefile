@@ -203,6 +203,49 @@ $(bank)/stamps/view_%: $(bank)/6_detail_place.odb FORCE
 $(bank_views)/dmem_bank_%.lib: $(bank)/stamps/view_%
 	$(call step,view_$*,$(call view_cmd,$*))
 
+# bank: clock tree, routing and the final layout with its GDS
+.PHONY: cts-bank route-bank gds-bank
+cts-bank: $(bank)/7_cts.odb $(bank)/reports/7_cts_SS.txt $(bank)/reports/7_cts_FF.txt
+route-bank: $(bank)/8_route.odb $(bank)/reports/8_route_SS.txt $(bank)/reports/8_route_FF.txt
+gds-bank: $(bank)/9_final.gds
+
+# these stages load the slow and the fast corner together
+corners_pnr_cmd = FAST_LIB_FILES="$(call corner_libs,FF)" $(call pnr_cmd,$(1))
+BANK_CORNERS_FLOW := flow/load_corners.tcl flow/dmem_bank/settings.tcl $(BANK_SDC)
+
+$(bank)/stamps/cts: $(bank)/6_detail_place.odb FORCE
+	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/cts.tcl,$(call corners_pnr_cmd,))
+$(bank)/7_cts.odb: $(bank)/stamps/cts
+	$(call step,7_cts,$(call corners_pnr_cmd,flow/cts.tcl))
+
+$(bank)/stamps/route: $(bank)/7_cts.odb FORCE
+	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/route.tcl,$(call corners_pnr_cmd,))
+$(bank)/8_route.odb: $(bank)/stamps/route
+	$(call step,8_route,$(call corners_pnr_cmd,flow/route.tcl))
+
+$(bank)/stamps/final: $(bank)/8_route.odb FORCE
+	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/finish.tcl,$(call corners_pnr_cmd,))
+$(bank)/9_final.odb: $(bank)/stamps/final
+	$(call step,9_final,$(call corners_pnr_cmd,flow/finish.tcl))
+
+# timing of a stage at one corner, in a session of its own, as sign-off reads it
+corner_report_cmd = CHECKPOINT=$(1) TIMING_MODE=func VIEW_CORNER=$(2) LIB_FILES="$(call corner_libs,$(2))" \
+  $(call pnr_cmd,flow/report_corner.tcl)
+$(bank)/reports/%_SS.txt: $(bank)/%.odb flow/report_corner.tcl
+	@mkdir -p $(@D)
+	$(call step,$*_SS,$(call corner_report_cmd,$*,SS))
+	@cp $(bank)/logs/$*_SS.log $@
+$(bank)/reports/%_FF.txt: $(bank)/%.odb flow/report_corner.tcl
+	@mkdir -p $(@D)
+	$(call step,$*_FF,$(call corner_report_cmd,$*,FF))
+	@cp $(bank)/logs/$*_FF.log $@
+
+# cells and macros from their own GDS, placed as the final DEF says
+bank_gds_files := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(bank)/9_final.gds: $(bank)/9_final.odb flow/merge_gds.py
+	$(call step,9_gds,python3 flow/merge_gds.py --def $(bank)/9_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(bank_gds_files)) --allow-empty 'fakeram*' --out $@)
+
 clean-bank:
 	rm -rf $(bank)
 
@@ -305,3 +348,6 @@ ci:
 	scripts/ci.sh
 
 include model/model.mk
+
+# the project's own simulation checks: reset to known outputs, and scan shift
+include tools/checks.mk

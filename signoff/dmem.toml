@@ -30,7 +30,7 @@ model = ["tb/fakeram7_256x32.sv"]
 [[macro]]
 name = "dmem_bank"
 lef = "build/dmem_bank/views/dmem_bank.lef"
-gds = "build/dmem_bank/final/dmem_bank.gds"
+gds = "build/dmem_bank/9_final.gds"
 lib = { slow = "build/dmem_bank/views/dmem_bank_SS.lib", typical = "build/dmem_bank/views/dmem_bank_TT.lib", fast = "build/dmem_bank/views/dmem_bank_FF.lib" }
 report = "build/signoff/dmem_bank/report.json"
 

@@ -3,8 +3,8 @@ design = "designs/dmem_bank.json"
 
 [files]
 synth = "build/dmem_bank/synth/dmem_bank.v"
-def = "build/dmem_bank/final/dmem_bank.def"
-gds = "build/dmem_bank/final/dmem_bank.gds"
+def = "build/dmem_bank/9_final.def"
+gds = "build/dmem_bank/9_final.gds"
 
 [[mode]]
 name = "func"

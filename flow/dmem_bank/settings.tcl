@@ -47,3 +47,23 @@ set port_buffer BUFx3_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}
 # name patterns of synchronizer first stages, which no chain may end on
 set sync_first_stages {}
+
+# clock tree: large lvt buffers and clusters of 64 keep it to five levels, for a short insertion
+# delay at the top; estimated on M5, which has 19 ohm/um against the platform's 51 for clocks
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_cluster_size 64
+set cts_wire_layer M5
+set cts_max_skew 30
+
+# repair after the tree, in ps
+set setup_margin 10
+set hold_margin 5
+# extra hold at the srams' own pins, where the single view leaves the fast corner unseen
+set macro_hold_margin 50
+
+# routing
+set route_adjustment 0.25
+# the rows are filled by threshold, so each flavour needs its own fillers
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

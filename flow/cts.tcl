@@ -1,0 +1,63 @@
+set checkpoint 6_detail_place
+source flow/load_corners.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+  -sink_clustering_size $cts_cluster_size
+report_clock_skew
+report_clock_latency
+
+# port budgets follow the tree, so the constraints are read again now that it stands
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "after the tree, before repair"
+report_wns
+report_tns
+report_worst_slack -min
+
+repair_design
+
+# the srams have one view, so their clock pins get extra hold uncertainty during repair.
+# A pin's uncertainty replaces the clock's, hence the constraints' 10 ps on top.
+set macros [get_cells -filter "ref_name =~ fakeram*"]
+set macro_clock_pins [get_pins -of_objects $macros -filter "name == clk"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+set_clock_uncertainty -hold [expr {10 + $macro_hold_margin}] $macro_clock_pins
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts "after repair, with $macro_hold_margin ps more hold at the sram clock pins"
+report_worst_slack -min
+report_wns -min
+report_tns -min
+report_checks -path_delay min -to $macro_inputs -digits 1
+
+unset_clock_uncertainty -hold $macro_clock_pins
+puts "after repair, constraints as written"
+report_worst_slack -max
+report_wns
+report_tns
+report_worst_slack -min
+report_wns -min
+report_tns -min
+report_clock_skew
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+puts "cells: [llength [[ord::get_db_block] getInsts]]"
+
+write_db $results/7_cts.odb
+write_def $results/7_cts.def
+write_sdc $results/7_cts.sdc

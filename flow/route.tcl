@@ -1,0 +1,63 @@
+set checkpoint 7_cts
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "global routes"
+report_worst_slack -max
+report_wns
+report_tns
+report_worst_slack -min
+report_wns -min
+report_tns -min
+
+# repair on the global routes, and route the moved cells again.
+# the extra sram hold of the tree stage is not asked again, because here it only cost setup into the srams
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts "global routes after repair"
+report_worst_slack -max
+report_wns
+report_tns
+report_worst_slack -min
+report_wns -min
+report_tns -min
+
+# the technology LEF has no antenna rules, so this only confirms that none apply
+check_antennas
+
+detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1
+check_placement
+global_connect
+
+# write before extraction, which drops the router's patches
+write_db $results/8_route.odb
+write_def $results/8_route.def
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/8_route.spef
+read_spef $results/8_route.spef
+puts "extracted routes"
+report_worst_slack -max
+report_wns
+report_tns
+report_worst_slack -min
+report_wns -min
+report_tns -min
+report_clock_skew
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+puts "cells: [llength [[ord::get_db_block] getInsts]]"
