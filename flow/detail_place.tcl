@@ -6,6 +6,10 @@ estimate_parasitics -placement
 
 # port buffers, then slew, load and fan-out (scan_en reaches every flop)
 buffer_ports -buffer_cell $port_buffer
+# inputs that a mode holds by case analysis get no buffer from buffer_ports
+foreach port $case_inputs {
+  insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 repair_design
 
 detailed_placement

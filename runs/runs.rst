@@ -4,8 +4,8 @@ Runs
 Every run below was made by ``make`` from the commit it names, with 8
 threads. Timing is at the SS corner (0.63 V, 100 C) with 5% derates on cells
 and nets, 35 ps setup and 10 ps hold uncertainty, placement parasitics and
-ideal clocks, since no clock tree is built yet. Overflow and DRC counts need a
-global and a detailed route, which no run has reached.
+ideal clocks up to placement; run 04 reads extracted parasitics with the
+clock tree built.
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +56,30 @@ global and a detailed route, which no run has reached.
      - not run
      - 360.5 x 363.4 um die, 37,118 cells synthesized, 76,166 placed
 
+   * - 05 bank sign-off
+     - bank
+     - sign-off, 25 of 27 checks
+     - +5.6
+     - 0
+     - -3.3 (shift, FF)
+     - n/a
+     - 0
+     - 11,544 um2 core
+   * - 04 bank routing
+     - bank
+     - detailed route, GDS
+     - 0 (+1.1 at SS, func; +32.3 before the bist_en buffer)
+     - 0
+     - +5.9 at SS, +0.9 at FF
+     - 994 tracks over reduced capacity, none over full
+     - 0
+     - 26,990 instances, 59%
+
 Records
 -------
 
 - ``01_first_synthesis.rst``: cell counts and the choice of ``WQ_DEPTH``.
 - ``02_bank_placement.rst``: the bank placed at 900 MHz.
 - ``03_top_placement.rst``: the top placed with the eight banks.
+- ``04_bank_route.rst``: the bank's clock tree, routing and GDS.
+- ``05_bank_signoff.rst``: the bank's first whole sign-off run.

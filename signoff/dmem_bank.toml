@@ -40,3 +40,8 @@ input_ns = [0.0, 0.611]
 output_ns = [0.0, 0.444]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no reset synchronizer to bypass; test_mode is kept in its scan interface, which every partition shares, and reads nothing"

@@ -23,6 +23,7 @@ module fakeram7_256x32 (
     return 1'b0;
   endfunction
 
+  // bank and macro are matched apart, since a netlist names the macro \u_check.u_ram inside the bank
   initial begin
     string arg;
     string path;
@@ -30,7 +31,7 @@ module fakeram7_256x32 (
     path = $sformatf("%m");
     if ($value$plusargs("sram_fault=%s", arg) &&
         $sscanf(arg, "%d,%d,%d,%d,%d", bank, macro, line, bit_index, value) == 5 &&
-        macro == 4 && path_has(path, $sformatf("u_bank%0d.u_check", bank))) begin
+        macro == 4 && path_has(path, $sformatf("u_bank%0d.", bank)) && path_has(path, "u_check")) begin
       fault_on = 1'b1;
       fault_line = line;
       fault_bit = bit_index;

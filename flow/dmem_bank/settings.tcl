@@ -42,6 +42,8 @@ set scan_chain_limit 1000
 set place_density 0.65
 # lvt at the ports keeps slvt for the late paths
 set port_buffer BUFx3_ASAP7_75t_L
+# inputs under case analysis in some mode, which need their buffer inserted by name
+set case_inputs {bist_en}
 
 # no dffhqx4 (no scan twin), no new clock gates, rvt for the clock gate only
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}

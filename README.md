@@ -9,14 +9,15 @@ placed eight times, and the top `dmem`.
 
 ![Placed top, run 03](runs/dmem_placed.png)
 
-The design is **not signed off**. It has been synthesized and placed at both
-levels. No clock tree, routing or sign-off run exists yet.
+The design is **not signed off**. Both levels are synthesized and placed.
+The bank is also routed with its clock tree and has a GDS, and has had one
+whole sign-off run; the top has no clock tree or routing yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 1.111 ns at SS | placed WNS 0: bank +29.8 ps, top +11.6 ps, ideal clocks | 02, 03 |
+| Clock | 1.111 ns at SS | bank routed: +32.3 ps setup at SS, hold +8.4 ps at SS and +2.5 ps at FF; top placed: +11.6 ps, ideal clocks | 04, 03 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -27,8 +28,8 @@ levels. No clock tree, routing or sign-off run exists yet.
 | Coverage of the RTL | 90% of lines and branches | top 99.3% and 97.8%, bank 97.5% and 97.3% | sign-off coverage check |
 | Bank cells | 18,000 planned | 16,827 | 01 |
 | Top cells | 16,000 planned, 32,000 ceiling | 37,118 (over) | 01 |
-| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | not run | |
-| Setup and hold after the IR fixes, every mode, SS and FF | met | not run | |
+| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank passes its limit at 1x with ideal pins (estimate); top not run | 05 |
+| Setup and hold, every mode, SS and FF | met | bank: setup +5.6 ps, hold -3.3 ps in shift at FF; top not run | 05 |
 
 The bench figures come from the sign-off command's bench check
 (`signoff run signoff/dmem_bank.toml --only bench`), which runs the workload
