@@ -39,3 +39,12 @@ Both misses stand in ``signoff/pending``. The next layout must repair hold in
 every mode and keep the port nets free of added loads. The power and IR
 figures rest on the fakeram models' own Liberty, so they are estimates, and
 IR was judged with the bank's own supply pins as ideal sources.
+
+A trial layout, not committed, tried both cures: hold repaired with the case
+analysis on ``bist_en`` lifted, and every input port net set dont-touch after
+its buffer. ``signoff run --only slack,electrical`` on it then passed the port
+buffers and hold (+1.3 ps), but setup missed by 6.1 ps at SS in func, from
+``inj_bit_b[4]`` to ``u_data3.u_ram/wd_in[37]``: with the port nets untouchable,
+repair could no longer speed up the injection inputs, which carry the full
+611 ps input budget. The next attempt keeps the hold cure and restores the
+port buffers only where repair removed them.
