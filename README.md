@@ -62,6 +62,7 @@ check. Other targets:
 - [doc/spec.rst](doc/spec.rst): the design specification.
 - [doc/interface.rst](doc/interface.rst): ports, registers, ordering and resets.
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests.
+- [doc/integration.rst](doc/integration.rst): what the surrounding design must provide.
 - [model/README.rst](model/README.rst): the protocol models.
 - [tb/README.rst](tb/README.rst): the testbench runs.
 
