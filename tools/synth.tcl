@@ -13,7 +13,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* *_ASAP7_75t
 # registers keep their names, values and polarity, for the equivalence and rtl checks
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+# the return crossbar's merges keep their borders, but the netlist stays flat
+set_design_rules -same_polarity -soft_dont_touch
 
 # hardened partitions stay instances
 set boxes {}
@@ -28,4 +29,5 @@ read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 synthesize -stages $out/stages
 report_results
 report_cell_usage
-write_netlist $out/$top.v
+# one module for the layout, the merges' cells named by their path
+write_netlist -flat -paths $out/$top.v
