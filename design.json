@@ -17,6 +17,7 @@
     "rtl/dmem_queue_book.sv",
     "rtl/dmem_arbiter_bank.sv",
     "rtl/dmem_arbiter.sv",
+    "rtl/dmem_return_merge.sv",
     "rtl/dmem_return.sv",
     "rtl/dmem_bist.sv",
     "rtl/dmem_ahb.sv",

@@ -41,9 +41,9 @@ module dmem_arbiter
   output logic                                    bank_cmd_pattern,
   output logic [NUM_BANKS-1:0][3:0]               bank_enq_valid,
   output logic [NUM_BANKS-1:0][15:0]              bank_enq_index,
-  output logic [NUM_SLOTS-1:0][LINE_BITS-1:0]     st_data,
-  output logic [NUM_SLOTS-1:0][BE_BITS-1:0]       st_be,
-  output logic [LINE_BITS-1:0]                    dma_data,
+  output logic [BANK_ROWS-1:0][NUM_SLOTS-1:0][LINE_BITS-1:0] st_data,
+  output logic [BANK_ROWS-1:0][NUM_SLOTS-1:0][BE_BITS-1:0]   st_be,
+  output logic [BANK_ROWS-1:0][LINE_BITS-1:0]     dma_data,
   output logic [NUM_BANKS-1:0]                    bank_ret_valid,
   output logic [NUM_BANKS-1:0][1:0]               bank_ret_dest,
   output logic [NUM_BANKS-1:0][TAG_BITS-1:0]      bank_ret_tag,
@@ -658,11 +658,13 @@ module dmem_arbiter
     end
   end
 
-  // every captured store is either written or queued, so its data always move on
+  // every captured store is either written or queued, so its data always move on.
+  // Each bank row has its own copy, so that its bus starts at its own register
+  // and runs along that row instead of between the rows.
   for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_st_data
-    logic                 data_clk;
-    logic [LINE_BITS-1:0] data;
-    logic [BE_BITS-1:0]   be;
+    logic                                data_clk;
+    logic [BANK_ROWS-1:0][LINE_BITS-1:0] data;
+    logic [BANK_ROWS-1:0][BE_BITS-1:0]   be;
 
     dmem_clock_gate u_gate (
       .clk     (clk),
@@ -672,12 +674,14 @@ module dmem_arbiter
     );
 
     always_ff @(posedge data_clk) begin
-      data <= cap_data[slot];
-      be <= cap_be[slot];
+      data <= {BANK_ROWS{cap_data[slot]}};
+      be <= {BANK_ROWS{cap_be[slot]}};
     end
 
-    assign st_data[slot] = data;
-    assign st_be[slot] = be;
+    for (genvar row = 0; row < BANK_ROWS; row++) begin : g_row
+      assign st_data[row][slot] = data[row];
+      assign st_be[row][slot] = be[row];
+    end
   end
 
   logic dma_data_clk;
@@ -689,8 +693,9 @@ module dmem_arbiter
     .gclk    (dma_data_clk)
   );
 
+  // one copy for each bank row, as the store data
   always_ff @(posedge dma_data_clk) begin
-    dma_data <= write_data;
+    dma_data <= {BANK_ROWS{write_data}};
   end
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,8 @@ package dmem_pkg;
 
   // sizes
   localparam int NUM_BANKS = 8;
+  // even banks in one row, odd banks in the other
+  localparam int BANK_ROWS = 2;
   localparam int NUM_SLOTS = 3;
   localparam int LINE_BITS = 256;
   localparam int BE_BITS = 32;

@@ -115,10 +115,55 @@ module dmem_return
     err_line <= bank_rd_line;
   end
 
+  // crossbar: one merge per bank column, ports chained east and the dma west
+  localparam int COLUMNS = NUM_BANKS / 2;
+
+  logic [COLUMNS:0][NUM_SLOTS-1:0]                chain_hit;
+  logic [COLUMNS:0][NUM_SLOTS-1:0][TAG_BITS-1:0]  chain_tag;
+  logic [COLUMNS:0][NUM_SLOTS-1:0][LINE_BITS-1:0] chain_data;
+  logic [COLUMNS:0][NUM_SLOTS-1:0]                chain_ecc;
+  logic [COLUMNS:0]                               chain_dma_hit;
+  logic [COLUMNS:0][LINE_BITS-1:0]                chain_dma_data;
+  logic [COLUMNS:0]                               chain_dma_ecc;
+
+  assign chain_hit[0] = '0;
+  assign chain_tag[0] = '0;
+  assign chain_data[0] = '0;
+  assign chain_ecc[0] = '0;
+  assign chain_dma_hit[COLUMNS] = 1'b0;
+  assign chain_dma_data[COLUMNS] = '0;
+  assign chain_dma_ecc[COLUMNS] = 1'b0;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    dmem_return_merge u_merge (
+      .bank_valid    (bank_valid[2*column+1:2*column]),
+      .bank_dest     (bank_dest[2*column+1:2*column]),
+      .bank_tag      (bank_tag[2*column+1:2*column]),
+      .bank_data     (bank_data[2*column+1:2*column]),
+      .bank_ecc      (bank_ecc[2*column+1:2*column]),
+      .west_hit      (chain_hit[column]),
+      .west_tag      (chain_tag[column]),
+      .west_data     (chain_data[column]),
+      .west_ecc      (chain_ecc[column]),
+      .east_hit      (chain_hit[column+1]),
+      .east_tag      (chain_tag[column+1]),
+      .east_data     (chain_data[column+1]),
+      .east_ecc      (chain_ecc[column+1]),
+      .east_dma_hit  (chain_dma_hit[column+1]),
+      .east_dma_data (chain_dma_data[column+1]),
+      .east_dma_ecc  (chain_dma_ecc[column+1]),
+      .west_dma_hit  (chain_dma_hit[column]),
+      .west_dma_data (chain_dma_data[column]),
+      .west_dma_ecc  (chain_dma_ecc[column])
+    );
+  end
+
   // edge 6: each port takes the bank whose destination it is
   // the port and buffer registers also clock in reset, when they load zeros,
   // so they leave reset cleared without a reset term
   logic [NUM_SLOTS-1:0] port_load;
+
+  assign port_load = chain_hit[COLUMNS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,24 +175,6 @@ module dmem_return
 
   for (genvar port = 0; port < NUM_SLOTS; port++) begin : g_port
     logic                 port_clk;
-    logic [NUM_BANKS-1:0] hit;
-    logic [TAG_BITS-1:0]  select_tag;
-    logic [LINE_BITS-1:0] select_data;
-    logic                 select_ecc;
-
-    always_comb begin
-      select_tag = '0;
-      select_data = '0;
-      select_ecc = 1'b0;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        hit[bank] = bank_valid[bank] & (bank_dest[bank] == 2'(port));
-        select_tag = select_tag | (bank_tag[bank] & {TAG_BITS{hit[bank]}});
-        select_data = select_data | (bank_data[bank] & {LINE_BITS{hit[bank]}});
-        select_ecc = select_ecc | (bank_ecc[bank] & hit[bank]);
-      end
-    end
-
-    assign port_load[port] = |hit;
 
     dmem_clock_gate u_gate (
       .clk     (clk),
@@ -161,20 +188,17 @@ module dmem_return
     logic                 ecc;
 
     always_ff @(posedge port_clk) begin
-      tag <= select_tag;
-      data <= select_data;
-      ecc <= select_ecc;
+      tag <= chain_tag[COLUMNS][port];
+      data <= chain_data[COLUMNS][port];
+      ecc <= chain_ecc[COLUMNS][port];
     end
 
     assign ret_tag[port] = tag;
     assign ret_data[port] = data;
     assign ret_ecc[port] = ecc;
-
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(hit));
   end
 
   // edge 6: dma response buffer, entries reserved by the arbiter
-  logic [NUM_BANKS-1:0]    dma_hit;
   logic                    push;
   logic [LINE_BITS-1:0]    push_data;
   logic                    push_ecc;
@@ -182,17 +206,9 @@ module dmem_return
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
 
-  always_comb begin
-    push_data = '0;
-    push_ecc = 1'b0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      dma_hit[bank] = bank_valid[bank] & (bank_dest[bank] == DEST_DMA);
-      push_data = push_data | (bank_data[bank] & {LINE_BITS{dma_hit[bank]}});
-      push_ecc = push_ecc | (bank_ecc[bank] & dma_hit[bank]);
-    end
-  end
-
-  assign push = |dma_hit;
+  assign push = chain_dma_hit[0];
+  assign push_data = chain_dma_data[0];
+  assign push_ecc = chain_dma_ecc[0];
   assign dma_rsp_valid = count != '0;
   assign rsp_pop = dma_rsp_valid & dma_rsp_ready;
 
@@ -244,7 +260,16 @@ module dmem_return
     assert property (@(posedge clk) disable iff (!rst_n) pipe_valid[PIPE_STAGES-1][bank] |-> bank_rd_valid[bank]);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(dma_hit));
+  // at most one bank per destination in a cycle, since the chains merge by or
+  for (genvar dest = 0; dest < 4; dest++) begin : g_dest_check
+    logic [NUM_BANKS-1:0] dest_hit;
+
+    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_hit
+      assign dest_hit[bank] = bank_valid[bank] & (bank_dest[bank] == 2'(dest));
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(dest_hit));
+  end
   assert property (@(posedge clk) disable iff (!rst_n) push |-> (count < (POINTER_BITS + 1)'(RSP_ENTRIES)));
 
 endmodule
