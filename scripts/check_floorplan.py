@@ -377,7 +377,7 @@ def check_top(options, settings, cells, limits, text, check):
             far = [c for c in members if not (x1 - gap_limit <= c["box"][0] <= x2 + gap_limit
                                               and abs(c["box"][1] - spine_y) <= reach)]
             check.figure(f"return_registers {name}", f"{len(far)}/{len(members)} far", members and not far,
-                         f"in front of the bank, within {reach:g} um of the spine")
+                         f"beside the bank, within {reach:g} um of the spine")
 
     # pins: sides, layers, and the south ones near the west strip
     side_layers = settings["pin_layers_side"].split()
@@ -583,10 +583,11 @@ def main():
                 break
     check.figure("cells_in_macro_halo", near, near == 0, f"none within {halo:g} um of a macro")
 
-    # pins: south edge on the vertical layers, or south end of a side edge
+    # pins: south edge on the vertical layers, or the logic's part of a side edge
     south_layers = settings["pin_layers_south"].split()
     side_layer = settings["pin_layer_side"]
     reach = float(settings["pin_side_reach"])
+    reach_east = float(settings["pin_side_reach_east"])
     top_layer = limits["routing"]["top_layer"]
     top_supply = limits["routing"]["top_supply_layer"]
     misplaced = []
@@ -610,13 +611,14 @@ def main():
         at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
         x, y = float(words[at + 2]) / units, float(words[at + 3]) / units
         on_south = y <= die[1] + 0.5 and all(layer in south_layers for layer in layers)
-        on_side = (x <= die[0] + 0.5 or x >= die[2] - 0.5) and y <= die[1] + reach \
-            and all(layer == side_layer for layer in layers)
+        on_west = x <= die[0] + 0.5 and y <= die[1] + reach
+        on_east = x >= die[2] - 0.5 and y <= die[1] + reach_east
+        on_side = (on_west or on_east) and all(layer == side_layer for layer in layers)
         if not (on_south or on_side):
             misplaced.append(name)
     check.figure("signal_pins", signal_pins, signal_pins > 0, "bank ports")
     check.figure("pins_off_side", len(misplaced), not misplaced,
-                 f"south ({'/'.join(south_layers)}) or side ends ({side_layer}, {reach:g} um)")
+                 f"south ({'/'.join(south_layers)}) or sides ({side_layer}, west {reach:g} um, east {reach_east:g} um)")
     for name in misplaced[:10]:
         print(f"    off side: {name}")
     check.figure("pins_above_top_layer", len(too_high), not too_high, f"signals to {top_layer}, supply to {top_supply}")

@@ -89,32 +89,47 @@ create_blockage -region [list $check_left $north_y $check_x $core_top] -soft
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: byte lanes of each line word together, ordered as the bits reach the macros
+# Pins: the store lanes on the side edges beside the logic, where the top's
+# buses on m6 reach them from the column channels, the words of the west macros
+# on the west edge and those of the east macros on the east edge. Each lane
+# keeps the three slots' bits, their byte enables and the dma bits together in
+# a span of its own. The read data leave by the east edge into the channel,
+# where the top's return registers stand. The spine edge keeps the commands.
 set middle [expr {$die_width / 2}]
+set lane_count 16
+set west_span [expr {($pin_side_reach - $pin_side_start) / $lane_count}]
+set east_span [expr {($pin_side_reach_east - $pin_side_start) / $lane_count}]
 foreach word {0 1 2 3} {
-  set lanes {}
   for {set byte [expr {8 * $word}]} {$byte < 8 * $word + 8} {incr byte} {
     set lane {}
     for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
-      lappend lane st_data\[$bit\] st_data\[[expr {$bit + 256}]\] st_data\[[expr {$bit + 512}]\] \
-        dma_data\[$bit\] rd_data\[$bit\]
+      lappend lane st_data\[$bit\] st_data\[[expr {$bit + 256}]\] st_data\[[expr {$bit + 512}]\]
     }
     lappend lane st_be\[$byte\] st_be\[[expr {$byte + 32}]\] st_be\[[expr {$byte + 64}]\]
-    set_io_pin_constraint -pin_names $lane -group -order
-    lappend lanes {*}$lane
-  }
-  # words 0 and 2 sit in the west column of macros, 1 and 3 in the east
-  if {$word % 2 == 0} {
-    set_io_pin_constraint -pin_names $lanes -region bottom:0-$middle
-  } else {
-    set_io_pin_constraint -pin_names $lanes -region bottom:$middle-$die_width
+    for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+      lappend lane dma_data\[$bit\]
+    }
+    # lanes of words 0 and 1 nearest the spine edge, 2 and 3 above them
+    set slot [expr {($word / 2) * 8 + $byte % 8}]
+    if {$word % 2 == 0} {
+      set low [expr {$pin_side_start + $slot * $west_span}]
+      set_io_pin_constraint -pin_names $lane -region left:$low-[expr {$low + $west_span}]
+    } else {
+      # an east lane also takes the read data of its byte and of the same byte of the west word
+      for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+        lappend lane rd_data\[$bit\] rd_data\[[expr {$bit - 64}]\]
+      }
+      set low [expr {$pin_side_start + $slot * $east_span}]
+      set_io_pin_constraint -pin_names $lane -region right:$low-[expr {$low + $east_span}]
+    }
   }
 }
+
 set_io_pin_constraint -pin_names clk -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}]
 set commands {rst_n scan_en test_mode scan_in* bist_en bist_clear cmd_* enq_* inj_*}
-set_io_pin_constraint -pin_names [get_ports $commands] -region left:0-$pin_side_reach
+set_io_pin_constraint -pin_names [get_ports $commands] -region bottom:0-$middle
 set outputs {rd_valid rd_line* rd_corrected* rd_uncorrectable* bist_fail* scan_out*}
-set_io_pin_constraint -pin_names [get_ports $outputs] -region right:0-$pin_side_reach
+set_io_pin_constraint -pin_names [get_ports $outputs] -region bottom:$middle-$die_width
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layers_south -min_distance 1 -min_distance_in_tracks
 
 write_db $results/1_floorplan.odb

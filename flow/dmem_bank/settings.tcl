@@ -21,10 +21,13 @@ set check_orient R0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# pins: south edge on the vertical layers, south end of the side edges on the horizontal one
+# pins: south edge on the vertical layers, side edges beside the logic on the horizontal one;
+# the west edge ends under the west macros, the east one under the check macro
 set pin_layers_south {M3 M5}
 set pin_layer_side M4
-set pin_side_reach 30.0
+set pin_side_start 2.0
+set pin_side_reach 84.0
+set pin_side_reach_east 124.0
 
 # supply: rails on M1 and M2, straps on M5 that are also the bank's supply pins
 set strap_layer M5
