@@ -88,6 +88,44 @@ while {[llength $queue]} {
   }
   set queue $next
 }
+
+# the logic behind some parts' registers, up to the next register or port, goes with them
+set behind [dict create]
+set queue {}
+foreach {instance part} $owner {
+  if {$part in $fence_output_cones && [[[$block findInst $instance] getMaster] isSequential]} {
+    foreach pin [[$block findInst $instance] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend queue [$pin getNet] $part
+      }
+    }
+  }
+}
+while {[llength $queue]} {
+  set next {}
+  foreach {net part} $queue {
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[dict exists $behind [$inst getName]] || [dict exists $owner [$inst getName]]
+          || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      dict set behind [$inst getName] $part
+      dict set owner [$inst getName] $part
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet] $part
+        }
+      }
+    }
+  }
+  set queue $next
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -101,9 +139,6 @@ foreach inst [$block getInsts] {
     incr part_flops($part)
   }
   set part_area($part) [expr {$part_area($part) + $area}]
-  if {[regexp {^u_return\.g_bank\[([0-9]+)\]\.} [string map {\\ ""} $name] -> bank] && [$master isSequential]} {
-    set return_area($bank) [expr {[info exists return_area($bank)] ? $return_area($bank) + $area : $area}]
-  }
 }
 foreach part $parts {
   puts [format "floorplan: %-7s %8.1f um2, %5d flops" $part $part_area($part) $part_flops($part)]
@@ -174,10 +209,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Fences, for global placement: the arbiter in the west strip, the registers,
 # bist, resets and dma response buffer in its south end, the return ports in
-# the east strip, each bank's return registers in front of it. No other cell
-# may enter a fence, so the arbiter and south parts take the logic that feeds
-# them along, while the crossbar and the dma buffer's multiplexer stay free to
-# spread along the spine, and the return fences leave its middle free.
+# the east strip. No other cell may enter a fence, so the arbiter and south
+# parts take the logic that feeds them along, and the dma buffer its read
+# multiplexer. The banks' return registers and the crossbar's merges stay
+# free, and follow the read data pins into the column channels.
 proc fence {name box} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -198,24 +233,10 @@ foreach {name parts} $fences {
   foreach inst [$block getInsts] {
     set instance [$inst getName]
     if {[dict exists $owner $instance] && [dict get $owner $instance] in $parts
-        && ([[$inst getMaster] isSequential] || [dict get $owner $instance] in $fence_cones)} {
+        && ([[$inst getMaster] isSequential] || [dict get $owner $instance] in $fence_cones
+            || [dict exists $behind $instance])} {
       $group addInst $inst
     }
-  }
-}
-
-# each bank's return registers in a band of the spine along the bank's pin edge
-foreach x $columns pair $bank_columns {
-  foreach bank $pair row {north south} {
-    regexp {[0-9]+$} $bank index
-    set depth [expr {ceil($return_area($index) / $bank_width / $return_density / $row_height) * $row_height}]
-    if {$row eq "north"} {
-      set band [list $x [expr {$north_y - $bank_halo - $depth}] [expr {$x + $bank_width}] [expr {$north_y - $bank_halo}]]
-    } else {
-      set band [list $x [expr {$south_y + $bank_height + $bank_halo}] [expr {$x + $bank_width}] \
-        [expr {$south_y + $bank_height + $bank_halo + $depth}]]
-    }
-    fence return_$bank $band
   }
 }
 

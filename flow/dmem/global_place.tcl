@@ -19,12 +19,6 @@ foreach {group parts} $fences {
     lappend prefixes $group [set ${part}_cells]
   }
 }
-foreach pair $bank_columns {
-  foreach bank $pair {
-    regexp {[0-9]+$} $bank index
-    lappend prefixes return_$bank [list [format $return_cells $index]]
-  }
-}
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isSequential]} {
     continue
@@ -45,7 +39,7 @@ foreach group [$block getGroups] {
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_placement -timing_driven -density $place_density
+global_placement {*}$global_place_options -density $place_density
 
 estimate_parasitics -placement
 report_worst_slack -max

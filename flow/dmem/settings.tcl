@@ -37,11 +37,12 @@ set spine_cells {u_return.g_bank u_return.bank_valid u_return.pipe_ u_return.err
 # fences and the parts they hold; of the parts named here the logic that feeds the registers joins too
 set fences {west arbiter south {south dma} east east}
 set fence_cones {arbiter south}
-# each bank's return registers, by name, fenced in front of the bank at this
-# density, and checked within this distance of the spine
+# and of these the logic behind the registers, up to the ports
+set fence_output_cones {dma}
+# each bank's return registers, by name, checked within this distance of the
+# spine and beside the bank, whose read data pins run up its east edge
 set return_cells {u_return.g_bank[%d].}
-set return_density 0.5
-set return_reach 100.0
+set return_reach 130.0
 
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -84,6 +85,10 @@ set scan_chain_limit 1000
 set scan_clocks {clk hclk}
 
 set place_density 0.6
+# placement by wire length alone: timing-driven placement buffered the buses
+# into some 45,000 repeaters, whose pins crowded the channels; repair after
+# placement buffers only what needs it
+set global_place_options {}
 set port_buffer BUFx3_ASAP7_75t_L
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}
