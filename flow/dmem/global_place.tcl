@@ -1,5 +1,6 @@
 set checkpoint 3_scan_swap
 source flow/load.tcl
+set_wire_rc -signal -layer $signal_wire_layer
 
 set block [ord::get_db_block]
 

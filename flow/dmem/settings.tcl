@@ -89,6 +89,9 @@ set place_density 0.6
 # into some 45,000 repeaters, whose pins crowded the channels; repair after
 # placement buffers only what needs it
 set global_place_options {}
+# wires before routing are estimated on m5: the long ones are the buses on m6,
+# and the platform's average of all layers, at 32 ohm/um, doubled the repeaters
+set signal_wire_layer M5
 set port_buffer BUFx3_ASAP7_75t_L
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}
@@ -112,8 +115,8 @@ set hold_margin 5
 # tracks in all: every track is offered, and the route is taken as it ends, with
 # overflow and a time limit on the detailed router, since a first full pass is
 # wanted before the floorplan changes.
-set route_adjustment 0.05
-set route_layer_adjustments {M6 0.0 M7 0.0}
+set route_adjustment 0.1
+set route_layer_adjustments {M6 0.15 M7 0.15}
 set global_route_options {-allow_congestion}
 set detail_route_options {-droute_time_limit 2700}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
