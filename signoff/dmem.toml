@@ -63,8 +63,15 @@ reason = "no register has a writable bit from 18 to 30"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core_reset.*"]
 modes = ["func", "bist"]
-reason = "the core reset is asynchronous, and released through its own synchronizer in each clock domain"
+reason = "the core reset is asynchronous, and released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "beyond its synchronizer the core reset is asserted at once, by the synchronizer's asynchronous clear, so that the ports stop accepting and the banks and registers enter reset in the cycle in which rst_n falls; it is released only on a clock edge through the synchronizer, and the bench's core_reset run resets the core alone in mid-traffic and accesses it in the first cycle after the release"
 
 [[crossing]]
 scheme = "reset"
