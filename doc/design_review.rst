@@ -5,7 +5,11 @@ The plan was reviewed before design work by engineers who had no part in it,
 with only the requirements and the plan in hand. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
 plan added three cases (S1 to S3), and model checking of the arbitration
-rules before the arbitration RTL was written found three more (M1 to M3). The table gives each failing case, its
+rules before the arbitration RTL was written found three more (M1 to M3).
+The change of the floorplan after the first full pass (the banks' data pins
+on their side edges, one bus per bank row, and the return crossbar chained by
+column) had the same kind of review, given the requirements, the plan and a
+note of the change with the figures of its trial (C1 to C5). The table gives each failing case, its
 severity, the fix that the specification now holds (or the reason for none),
 and the test or run that covers it. Test names are runs of the top-level
 testbench (``+test=NAME``) or directed cases in ``tests/cases``.
@@ -200,3 +204,53 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
      - No wait bit is set for a DMA read that is granted in the same cycle,
        as for the replay head.
      - case ``dma_read_granted_with_new_store``; pipeline model
+   * - C1
+     - The return chain carries 1,046 wires between columns (three port
+       selections east, the DMA selection west). Over a bank only M6 runs
+       west to east, and the spine has some 650 horizontal tracks, yet the
+       merges sit between their north and south return registers, at the
+       spine, so the chain and the spine-edge commands ask 1,224 tracks there.
+     - serious
+     - Not changed yet. Fencing each merge in its channel raised the global
+       overflow from 5,345 to 58,130 tracks, since a merge's wires then met in
+       a fence 10 um wide. The chain's share of the spine stays an open item
+       of the top's routing.
+     - global routes of run 11, detailed route of run 12
+   * - C2
+     - The top is further over its cell limit: 41,768 cells at synthesis
+       against the 32,000 of the specification, 1,120 of them the second
+       copy of the store and DMA data registers.
+     - serious
+     - Kept: with one register the branch point of each bit is left to the
+       repair's buffer trees, which put the trunk of the bus in the spine
+       and crowded the channels (run 11). The cell count stays an open item.
+     - synthesis of run 11
+   * - C3
+     - The trial seemed to lack the second DMA data register: the register
+       count it was read from rose by 864, not 1,120.
+     - minor
+     - None needed. That count was of an earlier synthesis; the trial's
+       synthesis has 10,941 registers, 1,120 more than before, and the
+       copies stay apart because every register is kept.
+     - synthesis of run 11
+   * - C4
+     - The first merge's west inputs and the last merge's east inputs are
+       tied to zero behind the kept borders, leaving gates whose inputs are
+       constant and untestable.
+     - minor
+     - None needed. Synthesis carries constants into kept modules and builds
+       the end merges as variants of their own (15 and 16 ports against 19,
+       and 134.5 and 149.9 um2 against 157.2 um2), with no gate for the tied
+       inputs.
+     - synthesis of run 11
+   * - C5
+     - The edge-5 return registers now stand in the column channels, up to
+       125 um from the spine, where the plan balances no clock, and their
+       hold from the banks' outputs rests on the skew to the bank's early
+       clock pin.
+     - minor
+     - The tree builder reaches the registers in the channels like any
+       other sink, and the crossings are timed with propagated clocks at SS
+       and FF by the flow, by flat timing and by the top's sign-off.
+     - timing of run 12; flat timing; the top's sign-off (run 13)
+

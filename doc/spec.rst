@@ -48,11 +48,13 @@ Edge  Place         Registered at this edge
 ====  ============  =========================================================
 0     west strip    slot requests, with the bank decoded
 1     west strip    bank commands, replay queue, busy mask, next replay head,
-                    store data of the three slots
+                    store data of the three slots and DMA write data, one
+                    copy for each bank row
 2     bank          command and selected store data at the bank's input
 3     bank macros   address and write data captured by the SRAMs
 4     bank          read data after SEC-DED correction, with error flags
-5     spine         one return register per bank, near the bank
+5     channel       one return register per bank, in the column channel
+                    beside the bank's read data pins
 6     east strip    return port registers, which drive the east ports
 ====  ============  =========================================================
 
@@ -75,6 +77,8 @@ Module            Contents
                   DMA read register, store data registers, bank commands
 ``dmem_return``   per-bank command pipeline to edge 5, return registers,
                   return crossbar, DMA response buffer, ECC event capture
+``dmem_return_    one column's part of the return crossbar
+merge``
 ``dmem_bist``     March C- controller for all banks
 ``dmem_ahb``      AHB-Lite slave and the fabric side of the crossing
 ``dmem_regs``     core side of the crossing and the registers
@@ -338,10 +342,21 @@ Return path
 
 ``dmem_return`` delays each bank's destination (return port 0 to 2, the DMA
 response buffer, or none) and tag from edge 1 to edge 5, where it is
-registered with the bank's read data in a return register placed near the
-bank. At edge 6 each return port register selects the bank whose destination
-is that port, and the DMA response buffer takes the bank whose destination
-is the DMA. The buffer has four entries, reserved by the arbiter when a read
+registered with the bank's read data in a return register beside the bank.
+The crossbar between edges 5 and 6 is a chain of four merges, one for each
+column of banks. A merge ORs the data, tag and error flag of each of its two
+banks, gated by the bank's destination, into the selections of the three
+return ports that come from the column to its west, and passes them on to the
+east. It does the same for the DMA response in the other direction. Column 3
+delivers the port selections to the return port registers in the east strip,
+and column 0 delivers the DMA selection to the response buffer at the south
+end of the west strip. The chains carry one selection per destination along
+the die (1,046 wires in all) where a single selection from all eight banks
+would gather 2,048 wires at each end. At most one bank is valid for a
+destination in a cycle, which an assertion checks. The merges keep their
+borders through synthesis, so that the chains are not rebuilt as trees.
+
+The DMA response buffer has four entries, reserved by the arbiter when a read
 is accepted and freed when a response is taken.
 
 ECC events are taken from the return registers at edge 5 for every read:
@@ -405,32 +420,33 @@ The bank's queue data take 288 flip-flops an entry, 2,592 at nine entries.
 The top's count is set by the eight write-queue books (about 13,600 cells),
 the capture and store data registers of the west strip, and the return path
 (about 11,600 cells: eight edge-5 return registers of 266 bits, three port
-registers and four response entries). It is above the plan's ceiling of
-32,000, which is an open item.
+registers and four response entries). With the chained crossbar and the
+second copy of the edge-1 data registers (1,120 flip-flops) the top
+synthesizes to 41,768 cells with 10,941 registers (run 11). It is above the
+plan's ceiling of 32,000, which is an open item.
 
 Floorplan
 ---------
 
-The die is 360.5 x 363.4 um. The eight banks stand in two rows of four. The
-north row is placed R0 with its pins on its south edge and the south row MX
-with its pins on its north edge, so every bank faces the spine, the
-horizontal channel between the rows. Column c holds banks 2c (north) and
-2c+1 (south), since the return crossbar and the DMA multiplexer join those
-pairs in their first gates. The columns are 11.61 um apart and the spine is
+The die is 365.9 x 363.4 um. The eight banks stand in two rows of four. The
+north row is placed R0 and the south row MX, so that each bank's spine edge
+and the logic beside it face the spine, the horizontal channel between the
+rows. Column c holds banks 2c (north) and 2c+1 (south), which the return
+crossbar joins in one merge. The columns are 11.61 um apart and the spine is
 11.88 um high, within the 12 um limit on every gap between partitions.
 
 ================  ===========  =============================================
 Region            Size (um)    Contents
 ================  ===========  =============================================
-west strip        36.5 wide    slot capture, arbiters, replay queue, busy
+west strip        41.3 wide    slot capture, arbiters, replay queue, busy
                                scoreboard, write-queue books, edge-1 store
-                               data; at its south end the DMA port, AHB
-                               slave, registers, BIST and reset
-                               synchronizers
-spine             11.88 high   store and command buses with their repeaters,
-                               the edge-5 return register of each bank
-column channels   11.61 wide   repeaters
-east strip        10.3 wide    return port registers of edge 6
+                               and DMA data; at its south end the DMA port
+                               and response buffer, AHB slave, registers,
+                               BIST and reset synchronizers
+spine             11.88 high   command buses with their repeaters
+column channels   11.61 wide   bus repeaters, the edge-5 return registers of
+                               the banks to their west, the crossbar merges
+east strip        10.96 wide   return port registers of edge 6
 ================  ===========  =============================================
 
 The bank's core is sized from its synthesized cell area, with the scan
@@ -442,53 +458,78 @@ utilization:
    A_{core} = \frac{2{,}553 + 273 + 3{,}160}{0.52} = 11{,}510\ \mu m^2
 
 which at the plan's shape gives 67.0 x 172.3 um. The five macros sit at the
-bank's north end in two rows, the data macros in pairs mirrored about 10 um
+bank's outer end in two rows, the data macros in pairs mirrored about 10 um
 pin channels that open toward the logic, since each macro has its pins on one
-side. The check macro stands beside the north pair with its pins on a 6 um
-channel. The logic lies between the macros and the south edge. The signal
-pins are on M3 and M5 along the south edge, grouped by byte lane under the
-macro column that uses them, and on M4 along the south 30 um of the side
-edges for the commands and results.
+side. The check macro stands beside the outer pair with its pins on a 6 um
+channel, so the logic reaches up the east side to 128 um from the spine edge
+and up the west side to 84 um.
+
+The bank's data pins lie on M4 along its side edges, beside the logic. The
+west edge, from 2 to 84 um above the spine edge, takes the lanes of the west
+macros' words (0 and 2), each lane the 24 store bits of one byte of the three
+slots, their three byte enables and the eight DMA bits (560 pins). The east
+edge, from 2 to 124 um, takes the lanes of words 1 and 3 with the read data of
+the same byte of both words (816 pins). Each lane has a span of its own, so
+the lanes spread at about 6 pins per micron. The spine edge keeps the
+commands, results, clock, reset and test pins on M3 and M5. A bank's pins
+were first all on its spine edge, 20 pins per micron, which the top could not
+route (see Routing capacity of the top).
 
 The west pins (``slot*``, ``issue_*``) are spread along the west edge, the
 east pins (``ret*``) along the east edge, and the south pins along the south
-edge next to the west strip. Partitions route on M1 to M5 and the top on M1
-to M7. M8 and M9 carry power only. The bank grid has M1 and M2 rails and M5
+edge under the west strip. Partitions route on M1 to M5 and the top on M1 to
+M7. M8 and M9 carry power only. The bank grid has M1 and M2 rails and M5
 straps, which are its supply pins. The top joins them with M6 straps between
 the bus corridors, and M7, M8 and M9 form a mesh up to bumps on a 50 um grid,
 VDD and VSS alternating.
 
+The store and DMA buses run east on M6 over the bank rows, one bus for each
+row from its own copy of the edge-1 registers, and drop in each column
+channel to the side pins, which stand at the same height in every bank of a
+row. A single bus for both rows branched from the spine into every channel,
+where the branches to the north and the south pins crowded the channels'
+vertical tracks.
+
 Routing capacity of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top does not route on M2 to M7 in this floorplan (run 07). Every signal
-pin of a bank is on the edge that faces the spine, about 1,380 pins along
-69 um, so the spine takes some 40 pins per micron from its two banks against
-49 vertical tracks per micron on M3 and M5. The store, DMA and command buses
-leave the west strip eastward and the read data comes back along the spine:
-5,459 nets cross the vertical cut just east of the west strip, against 6,354
-horizontal tracks there on M6 and, in the spine, on M2 and M4 (86%), and
-about half the tracks are still taken at the middle of the die.
+The first floorplan had all of a bank's 1,380 data pins on its spine edge, a
+single bus for both rows, and one selection of all eight banks per return
+destination. It did not route on M2 to M7 (run 07): the spine took some 40
+pins per micron from its two banks against 49 vertical tracks per micron on M3
+and M5, and 5,459 nets crossed the cut east of the west strip against 6,354
+horizontal tracks. The global routes ended 211,163 tracks over capacity and
+the detailed router left 849,949 violations. A trial global route on M2 to M8
+still overflowed by 166,142 tracks, since the overflow lay where the pins
+were.
 
-======  ======  ==========  ======
-Cut     Nets    Tracks      Share
-======  ======  ==========  ======
-40 um   5,459   6,354       86%
-100 um  4,238   6,354       67%
-180 um  3,056   6,354       48%
-280 um  2,981   6,354       47%
-======  ======  ==========  ======
+The side pins, the chained crossbar and the per-row buses each removed part
+of it. Global routes of the placed top, on the same settings (run 11):
 
-The global routes of the placed top end 211,163 tracks over capacity, the
-worst of it within some 25 um of the spine, and the detailed router leaves 849,949
-violations. A routable top needs fewer pins per micron of spine and more
-horizontal tracks at the west cut. Turning the banks so that their pins lie
-along a long edge, in four rows of two (a die of about 407 x 312 um), gives
-8 pins per micron of edge and two spines, and changes only the floorplan.
-Signals on M8 alone are not enough: on the same clock tree, a global route
-on M2 to M8 still overflowed by 166,142 tracks, against 211,163 on M2 to M7,
-since the overflow lies where the pins are (run 07). They would also need a
-change of the requirements.
+=============================================  ==================
+Step                                           Tracks over
+=============================================  ==================
+run 07: spine pins, one bus, flat crossbar     211,163
+store pins on the sides, chained crossbar      106,957
+read data to the east side, no return fences   8,593
+one bus per row, timing-driven placement       43,779
+one bus per row, placement by wire length      5,345
+DMA pins on the sides, one DMA bus per row     3,153
+=============================================  ==================
+
+Timing-driven global placement buffered the buses into some 45,000
+repeaters, whose pins crowded the channels, so the top is placed by wire
+length and repaired afterwards. Fencing each column's merge in its channel
+raised the overflow to 58,000 tracks, because a merge's 2,000 wires then met
+in a fence 10 um wide, so the merges are placed freely.
+
+With reserves that leave the straps their tracks (0.1 on M2 to M5, 0.15 on
+M6 and M7) the routed top still overflowed its global routes by 30,323
+tracks, and the detailed router ended with 21,201 violations (run 12). The
+rest lies where the merges of the return chain meet at the spine, over column
+2 and in the channel between columns 1 and 2, where the south banks' read
+data rise to them. The return registers of banks 6 and 7 face the east strip,
+whose fence kept them out, and were placed up to 90 um west of their banks.
 
 Timing margins
 --------------
@@ -520,15 +561,18 @@ estimate.
 Clocking
 --------
 
-``clk`` enters at the south edge. In the bank the tree has 188 LVT buffers in
-five levels for 3,745 sinks, with 195 ps of insertion at SS. The bank's
+``clk`` enters at the south edge. In the bank the tree has 222 LVT buffers in
+eight levels for 3,745 sinks, with about 245 ps of insertion at SS (run 10). The bank's
 timing views carry that insertion as the clock pin's tree delay, and the top's
 tree builder balances each bank's clock pin that much earlier than the top's
 own registers, so that the registers on both sides of a crossing are clocked
-together. At the top, ``clk`` has 420 buffers in 14 levels: the bank clock
-pins are reached after about 170 ps and the latest of the top's registers
-after 520 ps at SS (run 07). ``hclk`` drives only the AHB slave and its
-synchronizers at the south end of the west strip, through five buffers.
+together. At the top, ``clk`` has 533 buffers in 15 levels (run 12). ``hclk``
+drives only the AHB slave and its synchronizers at the south end of the west
+strip, through four buffers. The slot inputs' minimum delay is taken from the
+mean clock arrival of the top's registers, and the capture registers behind their clock gates are
+clocked later than that mean, so repair pads their inputs for hold: the routed
+top carries about 17,000 hold buffers, most of them on those inputs and on
+the return registers beside the banks.
 
 The bank's ``bist_en`` input is constant in the functional and BIST modes and
 changes only in scan shift. Its port buffer is followed by three fixed
@@ -549,23 +593,27 @@ line to an idle bank every cycle.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5bd5f9e`` with ``WQ_DEPTH`` = 6. The first full
-pass through layout and sign-off (runs 04 to 09) called for no change to it:
-the bank's misses were mended in the flow, and the top's routing calls for a
-new floorplan. A later change to the RTL needs a reason from a report, a
-review finding or a failing test.
+The RTL was frozen at commit ``5bd5f9e`` with ``WQ_DEPTH`` = 6. The first full
+pass through layout and sign-off (runs 04 to 09) called for no change to the
+banks. The top's routing report of run 07 called for one change, made at
+commit ``5d0cbd8``: the return crossbar is chained by column, and the store
+and DMA data registers of edge 1 have one copy for each bank row. Function,
+latency and ``WQ_DEPTH`` are unchanged, and the bank's RTL is as it was. A
+later change to the RTL needs a reason from a report, a review finding or a
+failing test.
 
-The proposed outlines come from 52% utilization in the partitions.
+The outlines come from 52% utilization in the partitions.
 
 =====  ==============================  ============================================
 Level  Outline (um)                    Basis
 =====  ==============================  ============================================
 bank   69.174 x 174.42, core 67.0 x    11,510 um2 of core for cells, scan
        172.3                           flip-flops and macros at 52%
-die    360.45 x 363.42 (aspect 1.01)   eight banks in two rows of four, 11.61 um
+die    365.90 x 363.42 (aspect 0.99)   eight banks in two rows of four, 11.61 um
                                        columns, an 11.88 um spine, and the west
                                        and east strips
 =====  ==============================  ============================================
 
-A floorplan with the banks turned (see Routing capacity of the top) keeps
-the bank's area and changes the die to about 407 x 312 um.
+The die is 5.5 um wider than at the first freeze (360.45 um), since the west
+strip is sized from its logic and now holds the second copy of the edge-1
+data registers.

@@ -7,16 +7,16 @@ stalls, a DMA port and AHB-Lite registers for BIST, ECC and statistics. It is
 built in ASAP7 at 900 MHz in two levels: the bank partition `dmem_bank`,
 placed eight times, and the top `dmem`.
 
-![Routed top, run 07](runs/dmem_routed.png)
+![Routed top, run 12](runs/dmem_routed.png)
 
 The bank partition is **signed off**: `signoff run signoff/dmem_bank.toml`
-passes all 27 checks in the func, bist and shift modes at SS, TT and FF
-(run 08). The top is **not signed off**. It reaches a GDS, but its routing
-does not close: this floorplan has too few tracks on M2 to M7 for the top's
-wires (run 07). Its whole sign-off run passed 11 checks and failed on what
-rests on the route (lvs, slack, electrical, IR) before it was stopped in its
-DRC, with routing, clocks, mutants and levels not reached (run 09). The RTL
-is frozen (see below).
+passes all 27 checks in the func, bist and shift modes at SS, TT and FF with
+its data pins on its side edges (run 10). The top is **not signed off**. After
+the first pass showed that its floorplan could not route (run 07), the banks'
+data pins moved to their side edges, the return crossbar was chained by
+column and each bank row got its own store and DMA bus (runs 10 and 11).
+The top now reaches a GDS with 21,201 router violations left, against
+849,949 before (run 12), and its whole sign-off run is recorded in run 13.
 
 ## Targets and results
 
@@ -44,13 +44,14 @@ the workload on the RTL. The run records are in [runs/](runs/runs.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit `5bd5f9e`, with `WQ_DEPTH` = 6. The proposed
-outlines at 52% utilization in the partitions are 69.174 x 174.42 um for the
-bank (core 67.0 x 172.3 um) and 360.45 x 363.42 um for the die. The first
-full pass called for no RTL change; the top's routing calls for a new
-floorplan, which the specification's section on the routing capacity of the
-top describes. A later RTL change needs a reason from a report, a review
-finding or a failing test.
+The RTL was frozen at commit `5bd5f9e`, with `WQ_DEPTH` = 6. The top's
+routing report of run 07 called for one change, at commit `5d0cbd8`: the
+return crossbar is chained by bank column, and the edge-1 store and DMA data
+registers have one copy for each bank row. Function, latency and the bank's
+RTL are unchanged. The outlines at 52% utilization in the partitions are
+69.174 x 174.42 um for the bank (core 67.0 x 172.3 um) and 365.90 x 363.42 um
+for the die. A later RTL change needs a reason from a report, a review finding
+or a failing test.
 
 ## Build and test
 
