@@ -443,9 +443,11 @@ west strip        41.3 wide    slot capture, arbiters, replay queue, busy
                                and DMA data; at its south end the DMA port
                                and response buffer, AHB slave, registers,
                                BIST and reset synchronizers
-spine             11.88 high   command buses with their repeaters
-column channels   11.61 wide   bus repeaters, the edge-5 return registers of
-                               the banks to their west, the crossbar merges
+spine             11.88 high   command buses with their repeaters, and the
+                               crossbar merges, which the placer puts where
+                               their two banks' return registers meet
+column channels   11.61 wide   bus repeaters, and the edge-5 return
+                               registers of the banks to their west
 east strip        10.96 wide   return port registers of edge 6
 ================  ===========  =============================================
 

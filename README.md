@@ -22,22 +22,22 @@ The top now reaches a GDS with 21,201 router violations left, against
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.6 ps at SS, hold +0.13 ps at FF (sign-off) | 08 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: -335.6 ps on the global routes; the routed top has router violations and cannot be extracted | 07, 09 |
-| Crossings into and out of the banks (flat) | met at SS and FF | into the banks: setup +391.8 ps at SS, hold +31.1 ps at FF; out: setup +457.3 ps, hold +50.0 ps; top without wires | 09 |
-| Top routing on M1 to M7 | no violation | 211,163 tracks of global overflow, 849,949 router violations | 07 |
+| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +18.9 ps at SS, hold +0.85 ps at FF (sign-off) | 10 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -87.4 ps at SS (5 endpoints), hold -2.6 ps at FF (4 endpoints), on the sign-off's extraction of a layout with router violations | 13 |
+| Crossings into and out of the banks (flat) | met at SS and FF | into the banks: setup +435.3 ps at SS, hold -1.1 ps at FF; out: setup +471.7 ps, hold +48.6 ps; top without wires | 13 |
+| Top routing on M1 to M7 | no violation | 30,323 tracks of global overflow, 21,201 router violations (849,949 in run 07) | 12 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
 | Store burst to one bank before the hold | as the queue rules give for `WQ_DEPTH` 6 | 3 packets, 2 with a DMA write every cycle | bench `registers` |
-| Utilization in the partitions | 52% | bank 54.4% placed, 59% routed | 02, 06 |
-| Outline | near square | 360.45 x 363.42 um (aspect 1.008) | 07 |
-| Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 07 |
-| SLVT share | 25% at most | bank 8.1%, top 10.3% | 02, 07 |
-| Coverage of the RTL | 90% of lines and branches | top 99.3% and 97.8%, bank 97.5% and 97.3% | sign-off coverage check |
+| Utilization in the partitions | 52% | bank 54.6% placed | 10 |
+| Outline | near square | 365.90 x 363.42 um (aspect 0.993) | 12 |
+| Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 12 |
+| SLVT share | 25% at most | bank 8.1%, top 10.8% | 02, 11 |
+| Coverage of the RTL | 90% of lines and branches | passes the sign-off's coverage check at both levels | 10, 13 |
 | Bank cells | 18,000 planned | 16,827 | 01 |
-| Top cells | 16,000 planned, 32,000 ceiling | 37,118 (over) | 01 |
-| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.10% VDD and 0.12% VSS at 1x from its own pins; top 6.9% VDD and 7.1% VSS at the banks' terminals, 2.9% and 3.0% at its own cells, against 1.8% (not met) | 08, 09 |
+| Top cells | 16,000 planned, 32,000 ceiling | 41,768 (over) | 11 |
+| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.20% VDD and 0.22% VSS at 1x from its own pins; top 7.26% VDD and 7.31% VSS at the banks' terminals, 3.4% at its own cells, against 1.8% (not met) | 10, 13 |
 
 The bench figures come from the sign-off command's bench check, which runs
 the workload on the RTL. The run records are in [runs/](runs/runs.rst).
