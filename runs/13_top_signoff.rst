@@ -3,9 +3,10 @@
 
 ``signoff run signoff/dmem.toml --record -j 8`` (commit b336dfb, on the
 layout of run 12 and the banks of run 10) judged the top in all three modes at
-SS, TT and FF. Unlike run 09, it went through its DRC (all 274 sampled
-windows, in about an hour) and its timing audits (about 110 minutes, one
-port at a time in each mode).
+SS, TT and FF, to its end in 173 minutes. Unlike run 09, it went through its
+DRC (all 274 sampled windows, in about an hour) and its timing audits (about
+110 minutes, one port at a time in each mode). Verdict: ``SIGNOFF FAIL``, 19
+checks passed.
 
 Lines from the report::
 
@@ -32,10 +33,24 @@ Lines from the report::
             fail slew/func/TT: 72.303 ps (at most 60), u_return.g_bank[4].data[71]$_DFF_P_/CLK; 3 of 10941 pins over
     PASS  constrained  26 of 26 items passed, 8890 s
     PASS  sdc          30 of 30 items passed, 8896 s
+    OPEN  routing      3 of 44 items passed, 10364 s
+            fail opens: 6 of 99017 signal nets open
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row dmem:levels: remove the row
+    PASS  goals        7 of 7 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row dmem:record: remove the row
+    SIGNOFF FAIL dmem (not signed off): 19 passed; failed: crossings, parasitics, levels, record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-Passed: lock, size, design, structure, bench, equiv, coverage, placement,
-rtl, gatesim, mutants, power, grid, macros, corners, exceptions, constrained
-and sdc. The crossing check now passes on its own items. The core reset's
+Passed: lock, size, design, structure, bench, equiv, coverage (top 99.3% of
+lines, 97.8% of branches), placement, rtl, gatesim, mutants, power (262.6 mW
+on the workload at SS, each bank counted with the 26.9 mW of its own run),
+grid, macros, corners, exceptions, constrained, sdc and goals. The levels
+check found the bank's report of run 10 passing on the same GDS, and the
+record check wrote the top's figures to ``runs/signoff.csv``; both, and the
+crossing check, failed only because their rows in ``signoff/pending`` had
+nothing left under them, and those rows were removed. The crossing check
+passes on its own items. The core reset's
 immediate assertion beyond its synchronizer is listed with its reason, and
 the check says so: "listed with a reason, and not verified: other/rst_n".
 Its only failure is that the pending row for it has nothing left under it.
@@ -59,8 +74,9 @@ The DRC markers that the check judges lie where the router left its
 violations: M4 spacing (1,390), M5 (602), M6 (476), V6 (386), V5 (173), M7
 (124), V4 (94), M3 (57) and M2 (2). Another 323,131 markers fall in 15 rules
 that stock blocks break too, which the check does not judge. The shorts and
-opens of the LVS check and the six nets without parasitics are the same
-router violations.
+opens of the LVS check, the six nets without parasitics, and the routing
+check's 6 open nets and 25,397 markers in 40 rules are the same router
+violations.
 
 Timing is nearly met on the sign-off's own extraction of this layout, shorts
 and all. The worst setup misses run from ``dma_wr_addr[10]``, with its

@@ -111,6 +111,43 @@ clock tree built.
      - 390,254 markers in 167 of 274 windows
      - IR 6.9% (VDD), 7.1% (VSS)
 
+   * - 10 bank side pins
+     - bank
+     - sign-off PASS, 27 checks
+     - +18.9
+     - 0
+     - +0.85 (FF)
+     - n/a
+     - 0
+     - 11,544 um2 core, 26.9 mW
+   * - 11 top floorplan
+     - top
+     - global route trials on the placed top
+     - met after placement
+     - 0
+     - n/a
+     - 211,163 to 3,153 tracks (reserves of run 07); 48,021 with 0.1 and 0.15
+     - not run
+     - 365.90 x 363.42 um die, 41,768 cells synthesized
+   * - 12 top route
+     - top
+     - detailed route, GDS
+     - -105.9 on global routes (not extracted)
+     - -1,590
+     - +2.5 on global routes
+     - 30,323 tracks
+     - 21,201 router violations
+     - 109,332 instances
+   * - 13 top sign-off
+     - top
+     - whole sign-off to its end, SIGNOFF FAIL, 19 checks pass
+     - -87.4 (sign-off's extraction)
+     - -200.9
+     - -2.6 (FF)
+     - n/a
+     - 3,304 judged markers in 274 windows
+     - IR 7.26% (VDD), 7.31% (VSS)
+
 Records
 -------
 
@@ -125,4 +162,11 @@ Records
   and the count of wires across the die that explains it.
 - ``08_bank_signoff.rst``: the bank's passing sign-off, with its IR maps.
 - ``09_top_signoff.rst``: the top's first whole sign-off, flat timing and the
+  project's own checks on the final netlists.
+- ``10_bank_side_pins.rst``: the bank with its data pins on its side edges,
+  and its passing sign-off.
+- ``11_top_floorplan.rst``: the global-route trials that decided the top's
+  floorplan.
+- ``12_top_route.rst``: the top's clock tree and routing on that floorplan.
+- ``13_top_signoff.rst``: the top's second whole sign-off run and the
   project's own checks on the final netlists.

@@ -16,7 +16,11 @@ the first pass showed that its floorplan could not route (run 07), the banks'
 data pins moved to their side edges, the return crossbar was chained by
 column and each bank row got its own store and DMA bus (runs 10 and 11).
 The top now reaches a GDS with 21,201 router violations left, against
-849,949 before (run 12), and its whole sign-off run is recorded in run 13.
+849,949 before (run 12). Its whole sign-off ran to its end in all three
+modes (run 13): 19 checks pass, and it fails where the router's violations
+reach (routing, DRC, LVS, parasitics), on timing by 87.4 ps of setup and 2.6
+ps of hold, on IR drop, on the slew of the banks' `test_mode` pins and on
+three clock pins' slew at TT.
 
 ## Targets and results
 
@@ -34,7 +38,7 @@ The top now reaches a GDS with 21,201 router violations left, against
 | Outline | near square | 365.90 x 363.42 um (aspect 0.993) | 12 |
 | Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 12 |
 | SLVT share | 25% at most | bank 8.1%, top 10.8% | 02, 11 |
-| Coverage of the RTL | 90% of lines and branches | passes the sign-off's coverage check at both levels | 10, 13 |
+| Coverage of the RTL | 90% of lines and branches | top 99.3% and 97.8%, bank 97.5% and 97.3% | 10, 13 |
 | Bank cells | 18,000 planned | 16,827 | 01 |
 | Top cells | 16,000 planned, 32,000 ceiling | 41,768 (over) | 11 |
 | Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.20% VDD and 0.22% VSS at 1x from its own pins; top 7.26% VDD and 7.31% VSS at the banks' terminals, 3.4% at its own cells, against 1.8% (not met) | 10, 13 |
@@ -99,20 +103,28 @@ input (`check-floorplan-bad`, `check-constraints-bad`, `flat-summary-bad`,
 `signoff/pending` lists every check that is not met, with its figure and
 cause. In short:
 
-- The top does not route on M2 to M7 in this floorplan (run 07), so its
-  sign-off fails on the layout checks and the timing that rest on the route,
-  and its whole run was stopped in its DRC before routing, clocks, sdc,
-  constrained, exceptions, mutants, levels and record were reached (run 09). The next floorplan must give the spine fewer
-  pins per micron and the west cut more tracks (see the specification's
-  routing capacity of the top).
-- Flat timing has no wires at the top, so its crossing figures are estimates.
-- The top has 37,118 cells at synthesis against the plan's ceiling of 32,000.
-- The top's IR drop is 6.9% (VDD) and 7.1% (VSS) at the banks' terminals
-  and about 3% at its own cells, against 1.8%; the raw core reset reaches
-  the banks and the gated outputs through the synchronizer's asynchronous
-  clear, which the crossing check does not accept; the banks' `bist_en` and
-  `test_mode` nets are unbuffered (3.1 ns slew).
-- The bank's hold at FF has 0.13 ps to spare, less than the 4 to 6 ps by which
-  flat timing has been seen to read a block's hold worse than the block alone.
+- The top does not route cleanly: 21,201 router violations are left where
+  the return chain's merges meet the spine over column 2 and in the channel
+  between columns 1 and 2 (runs 11 and 12). Its sign-off therefore fails
+  LVS (956 shorts, 5 opens), DRC (3,304 judged markers), parasitics and the
+  routing check, and timing is read on a layout with shorts (setup -87.4 ps
+  at 5 endpoints, hold -2.6 ps at 4).
+- The top's IR drop is 7.26% (VDD) and 7.31% (VSS) at the banks' terminals
+  and 3.4% at its own cells, against 1.8%; about half of it lies in the
+  banks' M5 straps between the top's M6 straps.
+- The banks' `test_mode` net is held constant by case analysis and was never
+  buffered (3.42 ns slew); three return registers' clock pins exceed the
+  60 ps clock slew at TT.
+- The routed top carries about 17,000 hold buffers, mostly on the slot
+  inputs and the return registers, whose clocks arrive behind clock gates
+  later than the mean arrival that the port budgets are taken from.
+- Flat timing has no wires at the top, and without them the crossings into
+  the banks miss hold by 1.1 ps at FF.
+- The top has 41,768 cells at synthesis against the plan's ceiling of 32,000.
+- The bank's hold at FF has 0.85 ps to spare.
+- The core reset's immediate assertion beyond its synchronizer is listed
+  with its reason in the crossing check, which does not verify it; the
+  bench's `core_reset` run exercises it (the core reset alone in mid-traffic,
+  and an access in the first cycle after its release).
 - The testbench's surviving mutants and what it does not check are listed in
   [tb/README.rst](tb/README.rst).
