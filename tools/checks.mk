@@ -161,3 +161,100 @@ check-scan-top-bad:
 	    echo "check-scan-top-bad: the simulation failed on the $$fault copy, as it must"; \
 	  else echo "check-scan-top-bad: the simulation passed the $$fault copy (exit $$status)"; exit 1; fi; \
 	done
+
+.PHONY: check-bist-netlist check-bist-netlist-bad check-reset-x-netlist check-reset-x-netlist-bad
+
+# bist and reset from X on the final netlists, with the cell models of the scan checks
+BIST_TOP_NETLIST ?= $(BUILD)/dmem/9_final.v
+BIST_BANK_NETLIST ?= $(BUILD)/dmem_bank/9_final.v
+RESET_TOP_NETLIST ?= $(BUILD)/dmem/9_final.v
+RESET_BANK_NETLIST ?= $(BUILD)/dmem_bank/9_final.v
+liberty_files = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_TT_*.lib*)
+
+# $(1) folder, $(2) top netlist, $(3) bank netlist; netlists.txt records what was copied
+define netlist_copy
+	@for netlist in $(2) $(3); do \
+	  test -s $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
+	@mkdir -p $(1)
+	@cp $(2) $(1)/top.v
+	@cp $(3) $(1)/bank.v
+	@{ echo "netlist top $(2) sha256 $$(sha256sum < $(1)/top.v | cut -d' ' -f1)"; \
+	  echo "netlist bank $(3) sha256 $$(sha256sum < $(1)/bank.v | cut -d' ' -f1)"; } > $(1)/netlists.txt
+	@cat $(1)/netlists.txt
+endef
+
+# $(1) folder, $(2) top netlist, $(3) bank netlist, $(4) testbench, $(5) its module;
+# the package is read for the testbench's imports only
+netlist_files = printf '%s\n' $(rvt_models) $(scan_models)/*.v $(sram_models) rtl/dmem_pkg.sv $(2) $(3) $(4) \
+  --top $(5) > $(1)/files.f
+
+# $(1) folder, $(2) seed, $(3) log, $(4) line that a pass prints, $(5) log lines shown
+netlist_sim = (start=$$(date +%s); status=0; \
+  { cat $(1)/netlists.txt; $(call sim_cmd,$(1)/files.f,$(2)); } > $(3) 2>&1 || status=$$?; \
+  grep -E "$(5)" $(3); \
+  echo "$(3): exit $$status after $$(( $$(date +%s) - start )) s"; \
+  if [ $$status -ne 0 ] || ! grep -q "$(4)" $(3); then echo "FAIL (log in $(3))"; exit 1; fi)
+
+bist_dir := $(CHECKS_DIR)/bist_netlist
+
+check-bist-netlist:
+	$(scan_models_cmd)
+	$(call netlist_copy,$(bist_dir),$(BIST_TOP_NETLIST),$(BIST_BANK_NETLIST))
+	@$(call netlist_files,$(bist_dir),$(bist_dir)/top.v,$(bist_dir)/bank.v,tests/bist_netlist_tb.sv,bist_netlist_tb)
+	@$(call netlist_sim,$(bist_dir),1,$(bist_dir)/sim.log,^BIST_NETLIST: PASS,^(BIST_|AHB|ID|ERROR))
+
+# a bank copy whose fail flag never sets, on which a faulted run must read as a mismatch
+bist_bad_dir := $(CHECKS_DIR)/bist_netlist_bad
+
+check-bist-netlist-bad:
+	$(scan_models_cmd)
+	$(call netlist_copy,$(bist_bad_dir),$(BIST_TOP_NETLIST),$(BIST_BANK_NETLIST))
+	@rm -f $(bist_bad_dir)/bank_stuck.v
+	@python3 -B tests/netlist_edit.py $(bist_bad_dir)/bank.v --output $(bist_bad_dir)/bank_stuck.v \
+	  tie --register 'u_bist_compare\.fail' --pin D --value 0
+	@if cmp -s $(bist_bad_dir)/bank.v $(bist_bad_dir)/bank_stuck.v; then \
+	  echo "check-bist-netlist-bad: no pin tied"; exit 1; fi
+	@echo "netlist bank copy $(bist_bad_dir)/bank_stuck.v sha256 $$(sha256sum < $(bist_bad_dir)/bank_stuck.v | cut -d' ' -f1)" \
+	  >> $(bist_bad_dir)/netlists.txt
+	@$(call netlist_files,$(bist_bad_dir),$(bist_bad_dir)/top.v,$(bist_bad_dir)/bank_stuck.v,tests/bist_netlist_tb.sv,bist_netlist_tb)
+	@status=0; { cat $(bist_bad_dir)/netlists.txt; $(call sim_cmd,$(bist_bad_dir)/files.f,1); } \
+	  > $(bist_bad_dir)/sim.log 2>&1 || status=$$?; \
+	  grep -E "^BIST_RUN|BIST_NETLIST" $(bist_bad_dir)/sim.log; \
+	  if [ $$status -ne 0 ] && grep -q "BIST_NETLIST: FAIL" $(bist_bad_dir)/sim.log \
+	    && grep -q '^BIST_RUN .*: mismatch$$' $(bist_bad_dir)/sim.log; then \
+	    echo "check-bist-netlist-bad: the check failed on the stuck fail flag, as it must"; \
+	  else echo "check-bist-netlist-bad: the check passed a stuck fail flag (exit $$status)"; exit 1; fi
+
+reset_netlist_dir := $(CHECKS_DIR)/reset_x_netlist
+
+check-reset-x-netlist:
+	$(scan_models_cmd)
+	$(call netlist_copy,$(reset_netlist_dir),$(RESET_TOP_NETLIST),$(RESET_BANK_NETLIST))
+	@$(call netlist_files,$(reset_netlist_dir),$(reset_netlist_dir)/top.v,$(reset_netlist_dir)/bank.v,tests/reset_x_tb.sv,reset_x_tb)
+	@for seed in $(CHECK_SEEDS); do \
+	  $(call netlist_sim,$(reset_netlist_dir),$$seed,$(reset_netlist_dir)/seed$$seed.log,RESET_X: PASS,^(RESET_X|UNKNOWN|ERROR)) \
+	  || exit 1; \
+	done
+
+# the response buffer count without its reset, cut at the gate where the reset enters
+# each bit's D logic, must leave dma_rsp_valid unknown
+reset_netlist_bad_dir := $(CHECKS_DIR)/reset_x_netlist_bad
+
+check-reset-x-netlist-bad:
+	$(scan_models_cmd)
+	$(call netlist_copy,$(reset_netlist_bad_dir),$(RESET_TOP_NETLIST),$(RESET_BANK_NETLIST))
+	@test -n "$(liberty_files)" || { echo "no Liberty files in $(PLATFORM_DIR)/lib/NLDM"; exit 1; }
+	@rm -f $(reset_netlist_bad_dir)/top_cut.v
+	@python3 -B tests/netlist_edit.py $(reset_netlist_bad_dir)/top.v --output $(reset_netlist_bad_dir)/top_cut.v \
+	  cut-reset --register 'u_return\.count\[[0-9]+\]' --hold test_mode=0 --liberty $(liberty_files)
+	@if cmp -s $(reset_netlist_bad_dir)/top.v $(reset_netlist_bad_dir)/top_cut.v; then \
+	  echo "check-reset-x-netlist-bad: no reset removed"; exit 1; fi
+	@echo "netlist top copy $(reset_netlist_bad_dir)/top_cut.v sha256 $$(sha256sum < $(reset_netlist_bad_dir)/top_cut.v | cut -d' ' -f1)" \
+	  >> $(reset_netlist_bad_dir)/netlists.txt
+	@$(call netlist_files,$(reset_netlist_bad_dir),$(reset_netlist_bad_dir)/top_cut.v,$(reset_netlist_bad_dir)/bank.v,tests/reset_x_tb.sv,reset_x_tb)
+	@status=0; { cat $(reset_netlist_bad_dir)/netlists.txt; $(call sim_cmd,$(reset_netlist_bad_dir)/files.f,1); } \
+	  > $(reset_netlist_bad_dir)/sim.log 2>&1 || status=$$?; \
+	  grep -E "^RESET_X" $(reset_netlist_bad_dir)/sim.log; \
+	  if [ $$status -ne 0 ] && grep -q "RESET_X: FAIL, a control output was unknown" $(reset_netlist_bad_dir)/sim.log; then \
+	    echo "check-reset-x-netlist-bad: the check failed on the missing reset, as it must"; \
+	  else echo "check-reset-x-netlist-bad: the check passed a missing reset (exit $$status)"; exit 1; fi
