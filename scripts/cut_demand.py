@@ -15,7 +15,7 @@ def read_macro_pins(lef_path):
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", text)
     pins = {}
     for match in re.finditer(r"\n  PIN (\S+)(.*?)\n  END \1", text, re.S):
-        rect = re.search(r"RECT ([\d.\-]+) ([\d.\-]+) ([\d.\-]+) ([\d.\-]+)", match.group(2))
+        rect = re.search(r"RECT\s+([\d.\-]+) ([\d.\-]+) ([\d.\-]+) ([\d.\-]+)", match.group(2))
         if rect:
             x1, y1, x2, y2 = map(float, rect.groups())
             pins[match.group(1)] = ((x1 + x2) / 2, (y1 + y2) / 2)
@@ -33,6 +33,8 @@ def main():
     args = parser.parse_args()
 
     macro, width, height, pins, blocked = read_macro_pins(args.macro_lef)
+    if not pins:
+        raise SystemExit(f"cut_demand: no pin shapes read from {args.macro_lef}")
     layers = [(name, float(pitch)) for name, pitch in (item.split(":") for item in args.layers.split(","))]
 
     text = open(args.def_file).read()
@@ -55,6 +57,7 @@ def main():
             if instance not in places:
                 continue
             x, y, master, orient = places[instance]
+            pin = pin.replace("\\", "")
             if master == macro and pin in pins:
                 offset = pins[pin][0]
                 x += width - offset if orient in ("FN", "S", "MY") else offset
