@@ -155,7 +155,7 @@ def read_nets(statements_):
 
 
 def buffered_sinks(net, net_pins, pin_net, components):
-    """Pins that a net reaches directly or through buffers, the buffers' own inputs aside."""
+    """Pins that a net reaches directly or through buffers and inverters, their own inputs aside."""
     sinks = set()
     seen = set()
     nets = [net]
@@ -165,7 +165,7 @@ def buffered_sinks(net, net_pins, pin_net, components):
             continue
         seen.add(net)
         for inst, pin in net_pins.get(net, []):
-            if pin == "A" and components.get(inst, {}).get("master", "").startswith("BUF"):
+            if pin == "A" and components.get(inst, {}).get("master", "").startswith(("BUF", "INV")):
                 nets.append(pin_net.get((inst, "Y")))
             else:
                 sinks.add((inst, pin))
