@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it,
 with only the requirements and the plan in hand. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
-plan added three cases (S1 to S3), and model checking of the arbitration
+plan added six cases (S1 to S6), and model checking of the arbitration
 rules before the arbitration RTL was written found three more (M1 to M3).
 The change of the floorplan after the first full pass (the banks' data pins
 on their side edges, one bus per bank row, and the return crossbar chained by
@@ -178,6 +178,47 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
        last pending load to r, and stays set while another replay to r is
        queued or in flight.
      - bench assertions on every run; case ``two_loads_one_tag``
+   * - S4
+     - A word found uncorrectable by a partial store's read is written back
+       with the encoded check byte inverted. If that byte decoded as clean or
+       as a single error for some data value, a later read would return that
+       word without the flag, or miscorrect it.
+     - serious
+     - None needed. The syndrome of an inverted check byte is 0xFF for any
+       data, of weight eight, which is neither zero nor a column of the code
+       (weights one, three and five), so the word always reads as
+       uncorrectable.
+     - run ``ecc``: words of all-zero, all-one and random data in each word of
+       a bank 0 line, made uncorrectable by two check-bit flips and written
+       back poisoned twice by partial stores to other words, then read by
+       loads (flag set, ``ECC_LAST`` on the word) and a DMA read
+   * - S5
+     - A partial store whose byte enables cover all eight bytes of a word that
+       its read found uncorrectable wrote that word back poisoned, although
+       it keeps none of the old bytes. The new data then read as
+       uncorrectable until a full-line store or DMA write replaced the line.
+     - serious
+     - Such a word is encoded afresh with clean check bits. Only a word that
+       keeps at least one unwritten byte is written back poisoned.
+     - run ``ecc``: a double error in word 1 of a bank 0 line stays
+       uncorrectable after a store of seven of its bytes and reads clean with
+       the new bytes after a store of all eight; the same for word 2 with a
+       store over words 2 and 3. The run fails on the bank RTL before the fix
+   * - S6
+     - BIST started through ``BIST_CTRL`` while loads, stores and DMA transfers
+       are in flight could run the March C- sequence over lines with queued
+       stores or pending replays, and answer loads or DMA reads with March
+       data.
+     - serious
+     - None needed. The start raises ``issue_hold`` and lowers both DMA
+       readies at once, and the sequence waits until the queues, the replay
+       queue and the DMA read register are empty and no access is in flight.
+     - run ``bist``: a ``BIST_CTRL`` write beside traffic of partial stores,
+       loads and DMA reads to one bank, which met four replays, seven queued
+       writes and an open DMA read; every access answered with its data at
+       the launch edge that the arbitration rules give, hold and readies
+       checked every cycle, all banks pass. The run fails when the sequence
+       does not wait for an idle block
    * - M1
      - The replay head has a free port but needs a queued store to drain
        first, and that store waits for an older DMA read of the line. Read

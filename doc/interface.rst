@@ -329,16 +329,18 @@ DMA
 Both DMA channels transfer when valid and ready are high in the same cycle.
 ``dma_wr_ready`` and ``dma_rd_ready`` are driven from registers only.
 
-``dma_wr_ready`` is high only while, for every bank, the queued writes plus
-the accepted packet's stores plus an accepted DMA write are below
-``WQ_DEPTH``. An accepted DMA write is written or queued in the next cycle.
+Outside a core reset and BIST, ``dma_wr_ready`` is high exactly while, for
+every bank, the queued writes plus the accepted packet's stores plus an
+accepted DMA write are below ``WQ_DEPTH``. An accepted DMA write is written or queued in the next cycle.
 It can take one line every cycle.
 
 ``dma_rd_ready`` is high while the DMA read register is empty and one of the
 four response buffer entries is free. An accepted read reserves its entry at
-once, so a read never waits for ``dma_rsp_ready``. The read waits in its
-register until its bank is free. After 8 cycles of waiting it goes ahead of
-the slots, but never ahead of a queued write to its own line. The channel
+once, so a read never waits for ``dma_rsp_ready``, and a response taken at
+edge e frees its entry for the cycle after e. The read waits in its register
+until its bank is free. From its ninth cycle in the register it goes ahead
+of the slots, but never ahead of a write to its own line that was accepted
+before it. The channel
 takes one read every two cycles. Responses come in acceptance order on
 ``dma_rsp_valid``, ``dma_rsp_data`` and ``dma_rsp_ecc``, and stay valid until
 ``dma_rsp_ready`` is high.
@@ -407,10 +409,12 @@ ECC
 A single-bit error in a word is corrected in the returned data and counted.
 A double-bit error in a word sets ``retR_ecc`` (or ``dma_rsp_ecc``) for the
 line and is counted. Errors found by the read of a partial store are counted
-too. The partial store writes a corrected word back with fresh check bits,
-and writes a word that it found uncorrectable with a poisoned check byte, so
-that every later read of that word still reports it as uncorrectable until a
-full-line store or DMA write replaces the line.
+too. The partial store writes a corrected word back with fresh check bits.
+A word that it found uncorrectable is written with a poisoned check byte if
+the store keeps at least one of its old bytes, so that every later read of
+that word still reports it as uncorrectable until a store or DMA write
+replaces all eight of its bytes. A word whose eight bytes the store replaces is written with
+fresh check bits, since none of its old data remain.
 
 AHB-Lite registers
 ------------------
@@ -499,12 +503,13 @@ BIST
 ----
 
 Writing 1 to ``BIST_CTRL.START`` raises ``issue_hold`` and lowers both DMA
-readies at once. When the queues and the replay queue are empty and no
-access is in flight, the March C- sequence runs on all eight banks together,
-over all 256 lines and all 288 bits of each line, with the code bypassed:
-write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1
-down; read 1 and write 0 down; read 0. It takes 2,560 cycles and the
-pipeline. The memory contents are lost. At the end ``BIST_STATUS.DONE`` is
+readies once the write has crossed into the core clock domain. When the
+queues and the replay queue are empty and no access is in flight, and 4
+cycles later, the March C- sequence runs on all eight banks together, over
+all 256 lines and all 288 bits of each line, with the code bypassed: write 0
+up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down;
+read 1 and write 0 down; read 0. It takes 2,560 cycles, then 8 cycles for
+the pipeline to empty and 4 more before ``DONE`` is set. The memory contents are lost. At the end ``BIST_STATUS.DONE`` is
 set, ``RUNNING`` clears, ``issue_hold`` and the readies are released, and
 each bank's result stays in ``BIST_RESULTb`` until the next start. Pending
 DMA responses are still delivered during BIST.

@@ -338,9 +338,16 @@ module dmem_bank
     .gclk    (wb_clk)
   );
 
+  // a word whose eight bytes the store replaces keeps nothing of the failed read, so it is encoded afresh
+  logic [3:0] word_replaced;
+
+  for (genvar word = 0; word < 4; word++) begin : g_replaced
+    assign word_replaced[word] = &s3_be[8*word +: 8];
+  end
+
   always_ff @(posedge wb_clk) begin
     wb_data <= merged_data;
-    wb_poison <= word_uncorrectable;
+    wb_poison <= word_uncorrectable & ~word_replaced;
     wb_inject <= s3_inject;
   end
 

@@ -324,6 +324,9 @@ module dmem_tb;
              u_check.returns_checked, u_check.responses_checked, u_check.loads_accepted, u_check.stores_accepted,
              u_check.partials_accepted, u_check.dma_writes_accepted, u_check.dma_reads_accepted, u_check.replays_seen);
     $display("%0d AHB transfers, longest data phase %0d hclk wait cycles", u_ahb.transfers, u_ahb.wait_cycles_max);
+    $display("queue model: %0d cycles compared, %0d with issue_hold and %0d with dma_wr_ready low expected, %0d writes queued",
+             u_check.u_queues.compared, u_check.u_queues.compared_high, u_check.u_queues.compared_full,
+             u_check.u_queues.queued_writes);
     if (errors + u_ahb.errors + u_check.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -657,6 +660,7 @@ module dmem_tb;
   // registers against the bench's own counts, at a quiet time
   task automatic check_counters();
     u_ahb.expect_read(REG_LOST_LOADS, 32'(u_check.lost_count), '1);
+    u_ahb.expect_read(REG_QUEUED, 32'(u_check.u_queues.queued_writes), '1);
     u_ahb.expect_read(REG_HOLD_CYCLES, 32'(u_check.hold_count), '1);
     if (u_check.ecc_exact) begin
       u_ahb.expect_read(REG_ECC_CORR, 32'(u_check.ecc_corr_expected), '1);
@@ -915,6 +919,8 @@ module dmem_tb;
     issue_step(load_op(d1, 7), store_op(d3, 32'h00FF_FF00, rand_line()), NO_OP, 1'b0, '0, '0, 1'b1, d3, capture);
     drain();
 
+    for (int bank = 0; bank < 8; bank++) read_behind_queue(bank);
+
     // with dma_rsp_ready low the response buffer takes four reads
     set_work_lines(3, 40);
     init_lines(work_lines);
@@ -939,6 +945,32 @@ module dmem_tb;
     traffic(cfg, 8000);
     drain();
     check_counters();
+  endtask
+
+  // A DMA read of a line with an older queued write, once at each entry of the bank's queue. Slot loads to the
+  // bank keep the queue from draining until the read has waited 8 cycles, then the write drains ahead of the
+  // read. Full and partial stores alternate, so that every entry also holds a partial store once.
+  task automatic read_behind_queue(input int bank);
+    logic [10:0] lines [$];
+    int capture;
+    int tag = 40;
+    for (int i = 0; i < 6; i++) lines.push_back(line_of(bank, 240 + i));
+    init_lines(lines);
+    drain();
+    for (int entry = 0; entry < 18; entry++) begin
+      logic [10:0] target = lines[entry % 2];
+      int queued_at;
+      issue_step(load_op(lines[2 + entry % 4], tag), store_op(target, entry % 2 ? 32'h00FF_F00F : ALL_BYTES, rand_line()),
+                 NO_OP, 1'b0, '0, '0, 1'b1, target, queued_at);
+      for (int c = 0; c < 15; c++) begin
+        tag = tag == 63 ? 40 : tag + 1;
+        if (c < 14) issue_packet(load_op(lines[2 + c % 4], tag), NO_OP, NO_OP, capture);
+      end
+      if (u_check.load_latency(queued_at, 0) != 6)
+        failure($sformatf("bank %0d, queue entry %0d: the load beside the queued store did not win its bank", bank,
+                          entry));
+    end
+    drain();
   endtask
 
   // ECC_INJECT settings
@@ -1089,6 +1121,12 @@ module dmem_tb;
     drain();
     expect_ecc(7, 6, last_of(1'b0, 0, s));
 
+    ecc_rewritten_word();
+    ecc_poison_patterns();
+    ecc_last_matrix();
+    for (int word = 0; word < 4; word++) inject_sweep(0, word);
+    inject_sweep(5, 3);
+
     // counters and log clear on any write
     u_ahb.expect_write(REG_ECC_CORR, 32'hFFFF_FFFF);
     u_ahb.expect_write(REG_ECC_UNCORR, 32'h0);
@@ -1098,15 +1136,144 @@ module dmem_tb;
     check_counters();
   endtask
 
+  int ecc_tag = 0;
+
+  task automatic ecc_load(input logic [10:0] line);
+    int capture;
+    issue_packet(load_op(line, ecc_tag), NO_OP, NO_OP, capture);
+    ecc_tag = (ecc_tag + 1) % 64;
+  endtask
+
+  // one load, then ECC_LAST once the load's read has been logged
+  task automatic ecc_load_last(input logic [10:0] line, input logic [31:0] last);
+    ecc_load(line);
+    cycles(10);
+    u_ahb.expect_read(REG_ECC_LAST, last, LAST_MASK);
+  endtask
+
+  // full-line store whose write carries an injection
+  task automatic injected_store(input logic [10:0] line, input logic [255:0] data, input int word, input int bit_a,
+                                input int bit_b);
+    int capture;
+    u_ahb.expect_write(REG_ECC_INJECT, inject(word, bit_a, bit_b));
+    issue_packet(store_op(line, ALL_BYTES, data), NO_OP, NO_OP, capture);
+    u_check.plant(line, word, bit_b >= 0 ? 2 : 1);
+  endtask
+
+  task automatic partial_store(input logic [10:0] line, input logic [31:0] be);
+    int capture;
+    issue_packet(store_op(line, be, rand_line()), NO_OP, NO_OP, capture);
+    drain();
+  endtask
+
+  // A partial store that writes all eight bytes of a word that its read found uncorrectable encodes that word
+  // afresh. With one byte of the word left, the word is written back poisoned.
+  task automatic ecc_rewritten_word();
+    logic [10:0] v = line_of(0, 78);
+    logic [10:0] u = line_of(0, 79);
+    logic [10:0] t = line_of(0, 80);
+
+    injected_store(v, rand_line(), 1, 17, 60);
+    drain();
+    ecc_load_last(v, last_of(1'b1, 1, v));
+    partial_store(v, 32'h0000_7F00);
+    ecc_load_last(v, last_of(1'b1, 1, v));
+    partial_store(v, 32'h0000_FF00);
+    ecc_load_last(v, last_of(1'b1, 1, v));
+    drain();
+    check_counters();
+
+    injected_store(u, rand_line(), 2, 3, 44);
+    drain();
+    partial_store(u, 32'h00FE_0000);
+    ecc_load_last(u, last_of(1'b1, 2, u));
+    partial_store(u, 32'hFFFF_0000);
+    ecc_load_last(u, last_of(1'b1, 2, u));
+    drain();
+    check_counters();
+
+    // the write-back of a partial store carries an injection: an uncorrectable word 3 is logged ahead of a
+    // corrected word 0
+    injected_store(t, rand_line(), 3, 66, 69);
+    drain();
+    u_ahb.expect_write(REG_ECC_INJECT, inject(0, 5, -1));
+    partial_store(t, 32'h0000_0F00);
+    expect_disarmed();
+    u_check.plant(t, 0, 1);
+    ecc_load_last(t, last_of(1'b1, 3, t));
+    drain();
+    check_counters();
+  endtask
+
+  // Poisoned words of several data values in each word of bank 0: two check bits flipped by the store, then
+  // written back with the check byte inverted by a partial store to another word, twice
+  task automatic ecc_poison_patterns();
+    logic [10:0] lines [$];
+    int words [$];
+    for (int word = 0; word < 4; word++) begin
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        logic [10:0] line = line_of(0, 84 + 3 * word + pattern);
+        logic [255:0] data = rand_line();
+        data[64*word +: 64] = pattern == 0 ? 64'h0 : pattern == 1 ? '1 : {rand32(), rand32()};
+        injected_store(line, data, word, 64 + pattern, 71 - word);
+        lines.push_back(line);
+        words.push_back(word);
+      end
+    end
+    drain();
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (lines[i]) begin
+        logic [31:0] be = 32'h1 << (8 * ((words[i] + 1 + pass) % 4) + i % 8);
+        int capture;
+        issue_packet(store_op(lines[i], be, rand_line()), NO_OP, NO_OP, capture);
+      end
+      drain();
+      foreach (lines[i]) ecc_load_last(lines[i], last_of(1'b1, words[i], lines[i]));
+      dma_read(lines[pass]);
+      drain();
+      check_counters();
+    end
+  endtask
+
+  // ECC_LAST of a corrected and of an uncorrectable word in each word of each bank
+  task automatic ecc_last_matrix();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int word = 0; word < 4; word++) begin
+        for (int flips = 1; flips <= 2; flips++) begin
+          logic [10:0] line = line_of(bank, 120 + 8 * word + 2 * flips);
+          int bit_a = (7 * bank + 19 * word + flips) % 72;
+          injected_store(line, rand_line(), word, bit_a, flips == 2 ? (bit_a + 29) % 72 : -1);
+          ecc_load_last(line, last_of(flips == 2, word, line));
+        end
+      end
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Every bit number through both injection settings, two flips a write, in one word of one bank. A flip that
+  // goes missing leaves a corrected word where an uncorrectable one is expected.
+  task automatic inject_sweep(input int bank, input int word);
+    logic [10:0] lines [$];
+    for (int position = 0; position < 72; position++) begin
+      logic [10:0] line = line_of(bank, 160 + position);
+      injected_store(line, rand_line(), word, position, (position + 37) % 72);
+      lines.push_back(line);
+    end
+    drain();
+    foreach (lines[i]) ecc_load(lines[i]);
+    drain();
+    u_ahb.expect_read(REG_ECC_LAST, last_of(1'b1, word, lines[71]), LAST_MASK);
+    check_counters();
+  endtask
+
   task automatic test_bist(input bit with_fault);
     int fault [5] = '{-1, 0, 0, 0, 0};
+    int fail_macro [8] = '{default: -1};
+    int fail_line [8] = '{default: 0};
     string arg;
     traffic_t cfg = mixed_traffic();
-    logic [31:0] status;
-    int resp;
-    int waited;
     int responses;
-    bit running_seen = 1'b0;
     int length;
 
     if (with_fault) begin
@@ -1115,12 +1282,15 @@ module dmem_tb;
         failure("test bist_fault needs +sram_fault=bank,macro,line,bit,value");
         return;
       end
+      fail_macro[fault[0]] = fault[1];
+      fail_line[fault[0]] = fault[2];
     end
 
     set_work_lines(2, 50);
     init_lines(work_lines);
     drain();
     clear_counters();
+    if (!with_fault) bist_in_traffic();
 
     // traffic in flight and a DMA response waiting when BIST starts
     cfg.rd_percent = 0;
@@ -1128,6 +1298,7 @@ module dmem_tb;
     dma_rsp_ready = 1'b0;
     dma_read(work_lines[0]);
     responses = u_check.responses_checked;
+    u_check.expect_bist();
     u_ahb.expect_write(REG_BIST_CTRL, 32'h1);
     if (issue_hold !== 1'b1 || dma_wr_ready !== 1'b0 || dma_rd_ready !== 1'b0)
       failure($sformatf("after BIST_CTRL.START: issue_hold %b dma_wr_ready %b dma_rd_ready %b", issue_hold,
@@ -1138,7 +1309,38 @@ module dmem_tb;
     if (u_check.responses_checked != responses + 1 || !issue_hold)
       failure("DMA response waiting at the BIST start was not delivered while BIST ran");
 
-    waited = 0;
+    await_bist(length);
+    if (length > 2560 + 150)
+      failure($sformatf("issue_hold high for %0d cycles around BIST, March C- takes 2,560 cycles and the pipeline",
+                        length));
+    check_bist_results(fail_macro, fail_line);
+    u_ahb.expect_read(REG_BIST_CTRL, 32'h0, 32'h1);
+    check_counters();
+
+    if (!with_fault) begin
+      set_work_lines(2, 90);
+      init_lines(work_lines);
+      drain();
+      traffic(mixed_traffic(), 1500);
+      drain();
+      check_counters();
+      check_bist_results('{default: -1}, '{default: 0});
+    end else begin
+      // a core reset clears the results
+      assert_core_reset();
+      cycles(10);
+      release_core_reset();
+      check_reset_values();
+      bist_fault_runs(fault[2]);
+    end
+  endtask
+
+  // poll BIST_STATUS until DONE, then the hold and readies must be released
+  task automatic await_bist(output int length);
+    logic [31:0] status;
+    int resp;
+    int waited = 0;
+    bit running_seen = 1'b0;
     do begin
       cycles(200);
       waited += 200;
@@ -1156,45 +1358,136 @@ module dmem_tb;
     u_check.forget_all();
     cycles(4);
     if (issue_hold || !dma_wr_ready || !dma_rd_ready) failure("issue_hold or a DMA ready not released after BIST");
-    length = u_check.hold_fall_edge - u_check.hold_rise_edge;
-    $display("issue_hold was high for %0d cycles around BIST", length);
-    if (length < 2560 || length > 2560 + 150)
-      failure($sformatf("issue_hold high for %0d cycles around BIST, March C- takes 2,560 cycles and the pipeline",
-                        length));
-
-    check_bist_results(fault[0], fault[1], fault[2]);
-    u_ahb.expect_read(REG_BIST_CTRL, 32'h0, 32'h1);
-    check_counters();
-
-    if (!with_fault) begin
-      set_work_lines(2, 90);
-      init_lines(work_lines);
-      drain();
-      traffic(mixed_traffic(), 1500);
-      drain();
-      check_counters();
-      check_bist_results(-1, 0, 0);
-    end else begin
-      // a core reset clears the results
-      assert_core_reset();
-      cycles(10);
-      release_core_reset();
-      check_reset_values();
-    end
+    length = u_check.hold_fall_edge - u_check.u_queues.bist_begin;
+    $display("issue_hold was high for %0d cycles from the BIST start", length);
+    if (length < 2560)
+      failure($sformatf("issue_hold high for %0d cycles from the BIST start, March C- takes 2,560 cycles", length));
   endtask
 
-  task automatic check_bist_results(input int bank, input int macro, input int line);
-    logic [31:0] expected_status = {16'h0, 8'h0, 5'h0, 1'b0, 1'b0, 1'b1};
-    if (bank >= 0) begin
-      expected_status[2] = 1'b1;
-      expected_status[8 + bank] = 1'b1;
+  // Partial stores to one bank with loads of their lines behind them, and DMA reads of the same lines. The loads
+  // replay behind the queued stores, and each partial store holds the bank for three cycles, so that the queues
+  // take long to drain.
+  task automatic deep_queue_traffic(input logic [10:0] lines [$]);
+    slot_op_t pkt [3];
+    bit live = 1'b0;
+    int tag = 0;
+    int count = 0;
+    while (!traffic_stop) begin
+      if (live && !pre_hold) live = 1'b0;
+      if (dma_rd_valid && pre_rd_ready) dma_rd_valid = 1'b0;
+      if (!live) begin
+        logic [10:0] line = lines[count % lines.size()];
+        for (int i = 0; i < 64 && issue_busy[tag]; i++) tag = (tag + 1) % 64;
+        pkt[0] = store_op(line, 32'h0000_00FF << (8 * (count % 4)), rand_line());
+        pkt[1] = load_op(line, tag);
+        pkt[2] = store_op(lines[(count + 1) % lines.size()], 32'h00FF_0000 >> (8 * (count % 3)), rand_line());
+        for (int s = 0; s < 3; s++) drive_slot(s, pkt[s]);
+        tag = (tag + 1) % 64;
+        count++;
+        live = 1'b1;
+      end
+      if (!dma_rd_valid) begin
+        dma_rd_valid = 1'b1;
+        dma_rd_addr = lines[(count + 2) % lines.size()];
+      end
+      next_cycle();
     end
-    u_ahb.expect_read(REG_BIST_STATUS, expected_status, STATUS_MASK);
+    idle_ports();
+    traffic_running = 1'b0;
+  endtask
+
+  // BIST started by an AHB write while that traffic keeps coming: every access taken before the hold rose
+  // completes with its own data, and all banks pass
+  task automatic bist_in_traffic();
+    logic [10:0] lines [$];
+    int length;
+
+    for (int i = 0; i < 4; i++) lines.push_back(line_of(2, 60 + i));
+    init_lines(lines);
+    drain();
+    traffic_stop = 1'b0;
+    traffic_running = 1'b1;
+    fork
+      deep_queue_traffic(lines);
+    join_none
+    cycles(150);
+    u_check.expect_bist();
+    background_access(1'b1, REG_BIST_CTRL, 32'h1);
+    wait_background();
+    if (background_resp != AHB_OKAY) failure($sformatf("BIST_CTRL write beside traffic: response %0d", background_resp));
+    stop_traffic();
+    $display("BIST started at edge %0d with %0d loads waiting for replay, %0d granted loads in the pipeline, %0d queued writes, %0d DMA reads open",
+             u_check.u_queues.bist_begin, u_check.u_queues.bist_replays, u_check.u_queues.bist_loads,
+             u_check.u_queues.bist_writes, u_check.u_queues.bist_reads);
+    if (u_check.u_queues.bist_replays < 2 || u_check.u_queues.bist_writes < 2 || u_check.u_queues.bist_reads == 0)
+      failure("BIST started with fewer than two replays or queued writes, or no DMA read open");
+    await_bist(length);
+    check_bist_results('{default: -1}, '{default: 0});
+    drain();
+    check_counters();
+    init_lines(work_lines);
+    drain();
+  endtask
+
+  function automatic void plant_fault(input int bank, input int macro, input int line, input int bit_index,
+                                      input int value, input int aggressor);
+    int i = fakeram_faults::count;
+    fakeram_faults::bank[i] = bank;
+    fakeram_faults::macro[i] = macro;
+    fakeram_faults::line[i] = line;
+    fakeram_faults::bit_index[i] = bit_index;
+    fakeram_faults::value[i] = value;
+    fakeram_faults::aggressor[i] = aggressor;
+    fakeram_faults::count = i + 1;
+  endfunction
+
+  // Four more runs with faults in every bank. Each bank has two stuck bits on one line in two macros, and the
+  // lower macro is reported, which in bank 0 (beside the fault of +sram_fault) is macro 0 to 3 in turn. In the
+  // first run bank 3 has instead a coupling fault that only the last element finds, at the last line.
+  task automatic bist_fault_runs(input int bank0_line);
+    for (int run = 0; run < 4; run++) begin
+      int fail_macro [8];
+      int fail_line [8];
+      int length;
+      fakeram_faults::count = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        int macro = (bank + run) % 5;
+        int line = bank == 0 ? bank0_line : 16 * bank + 5 * run + 2;
+        int value = bank == 0 ? 1 : (bank + run) % 2;
+        if (run == 0 && bank == 3) begin
+          plant_fault(bank, macro, 255, 21, 1, 254);
+          line = 255;
+        end else begin
+          plant_fault(bank, macro, line, (11 * bank + 3 * run) % 32, value, -1);
+          if (macro < 4) plant_fault(bank, macro + 1 + (bank % (4 - macro)), line, (5 * bank + run) % 32, value, -1);
+        end
+        fail_macro[bank] = macro;
+        fail_line[bank] = line;
+      end
+      u_check.expect_bist();
+      u_ahb.expect_write(REG_BIST_CTRL, 32'h1);
+      await_bist(length);
+      if (length > 2560 + 150)
+        failure($sformatf("issue_hold high for %0d cycles from the BIST start, March C- takes 2,560 cycles and the pipeline",
+                          length));
+      check_bist_results(fail_macro, fail_line);
+    end
+    fakeram_faults::count = 0;
+  endtask
+
+  // fail_macro of -1 for a bank that passes
+  task automatic check_bist_results(input int fail_macro [8], input int fail_line [8]);
+    logic [31:0] expected_status = {16'h0, 8'h0, 5'h0, 1'b0, 1'b0, 1'b1};
     for (int b = 0; b < 8; b++) begin
       logic [31:0] expected = '0;
-      if (b == bank) expected = {8'h0, 8'(line), 5'h0, 3'(macro), 7'h0, 1'b1};
+      if (fail_macro[b] >= 0) begin
+        expected_status[2] = 1'b1;
+        expected_status[8 + b] = 1'b1;
+        expected = {8'h0, 8'(fail_line[b]), 5'h0, 3'(fail_macro[b]), 7'h0, 1'b1};
+      end
       u_ahb.expect_read(REG_BIST_RESULT0 + 12'(4 * b), expected, RESULT_MASK);
     end
+    u_ahb.expect_read(REG_BIST_STATUS, expected_status, STATUS_MASK);
   endtask
 
   // traffic beside an AHB sequence

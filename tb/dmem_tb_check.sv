@@ -181,7 +181,6 @@ module dmem_tb_check (
   int replays_seen = 0;
   int last_response_edge = -1;
   logic hold_before = 1'b1;
-  int hold_rise_edge = -1;
   int hold_fall_edge = -1;
 
   // workload window and figures
@@ -207,6 +206,25 @@ module dmem_tb_check (
   logic        early_wr_ready = 1'b0;
   logic        early_rd_ready = 1'b0;
   logic [63:0] early_busy = '0;
+
+  // occupancy of the replay and write queues, and the hold and readies they give
+  dmem_tb_queues u_queues (
+    .slot_valid    (slot_valid),
+    .slot_store    (slot_store),
+    .slot_addr     (slot_addr),
+    .slot_be       (slot_be),
+    .slot_tag      (slot_tag),
+    .issue_hold    (issue_hold),
+    .issue_busy    (issue_busy),
+    .dma_wr_valid  (dma_wr_valid),
+    .dma_wr_addr   (dma_wr_addr),
+    .dma_wr_ready  (dma_wr_ready),
+    .dma_rd_valid  (dma_rd_valid),
+    .dma_rd_addr   (dma_rd_addr),
+    .dma_rd_ready  (dma_rd_ready),
+    .dma_rsp_valid (dma_rsp_valid),
+    .dma_rsp_ready (dma_rsp_ready)
+  );
 
   // model updates
   function automatic void count_read(input logic [10:0] line);
@@ -235,8 +253,9 @@ module dmem_tb_check (
       count_read(line);
       mem_data[line] = (mem_data[line] & ~mask) | (data & mask);
       mem_known[line] = mem_known[line] | be;
+      // a word is written back with fresh check bits unless it was uncorrectable and keeps a byte of its own
       for (int w = 0; w < 4; w++)
-        if (mem_word[line][w] == WORD_SINGLE) mem_word[line][w] = WORD_CLEAN;
+        if (mem_word[line][w] == WORD_SINGLE || be[8*w +: 8] == 8'hFF) mem_word[line][w] = WORD_CLEAN;
     end
     mem_written[line] = edge_index;
   endfunction
@@ -310,6 +329,7 @@ module dmem_tb_check (
   function automatic void clear_counts();
     lost_count = 0;
     hold_count = 0;
+    u_queues.queued_writes = 0;
     clear_ecc();
   endfunction
 
@@ -317,6 +337,11 @@ module dmem_tb_check (
     ecc_corr_expected = 0;
     ecc_uncorr_expected = 0;
     ecc_exact = 1'b1;
+  endfunction
+
+  // a write of BIST_CTRL.START is under way, so the hold may rise for BIST
+  function automatic void expect_bist();
+    u_queues.bist_armed = 1'b1;
   endfunction
 
   function automatic void window(input bit on);
@@ -411,6 +436,10 @@ module dmem_tb_check (
       id = tag_queue[tag].pop_front();
       entry = loads[id];
       latency = edge_index - 1 - entry.capture;
+      if (u_queues.launch_of(entry.capture * 4 + entry.slot) != edge_index - 1)
+        failure($sformatf("load of slot %0d with tag %0d captured at edge %0d returned at edge %0d, the arbitration rules give edge %0d",
+                          entry.slot, tag, entry.capture, edge_index - 1,
+                          u_queues.launch_of(entry.capture * 4 + entry.slot)));
       compare(entry, $sformatf("load in slot %0d tag %0d returned on port %0d", entry.slot, tag, r),
               ret_data[r], ret_ecc[r]);
       returns_checked++;
@@ -634,13 +663,14 @@ module dmem_tb_check (
       failure("issue_hold, issue_busy or a DMA ready changed within a cycle");
 
     if (armed && !reset_active) begin
+      u_queues.step(edge_index);
+      while (u_queues.notes.size() > 0) failure(u_queues.notes.pop_front());
       check_returns();
       check_responses();
       check_busy();
       classify();
       accepted = take_accepts();
       if (hold_count_on && issue_hold) hold_count++;
-      if (issue_hold && !hold_before) hold_rise_edge = edge_index - 1;
       if (!issue_hold && hold_before) hold_fall_edge = edge_index - 1;
       hold_before = issue_hold;
       if (window_on) begin
@@ -677,6 +707,7 @@ module dmem_tb_check (
     release_exact = 1'b0;
     reset_fall_edge = edge_index;
     forget_undrained();
+    u_queues.clear();
     loads.delete();
     for (int t = 0; t < 64; t++) tag_queue[t].delete();
     await_busy.delete();
@@ -699,5 +730,447 @@ module dmem_tb_check (
     release_time = $realtime;
     release_seen = 1'b1;
   end
+
+endmodule
+
+module dmem_tb_queues (
+  input logic [2:0]        slot_valid,
+  input logic [2:0]        slot_store,
+  input logic [2:0][15:0]  slot_addr,
+  input logic [2:0][31:0]  slot_be,
+  input logic [2:0][5:0]   slot_tag,
+  input logic              issue_hold,
+  input logic [63:0]       issue_busy,
+  input logic              dma_wr_valid,
+  input logic [10:0]       dma_wr_addr,
+  input logic              dma_wr_ready,
+  input logic              dma_rd_valid,
+  input logic [10:0]       dma_rd_addr,
+  input logic              dma_rd_ready,
+  input logic              dma_rsp_valid,
+  input logic              dma_rsp_ready
+);
+
+  localparam int REPLAY_ENTRIES = 8;
+  localparam int SLOTS = 3;
+  localparam int READ_AGE = 8;
+  localparam int RETURN_EDGES = 6;
+  localparam int RESPONSE_ENTRIES = 4;
+
+  typedef struct packed {
+    logic [31:0] key;
+    logic [10:0] line;
+    logic [5:0]  tag;
+  } replay_t;
+
+  // waits holds one bit per replay queue position, the head in bit 0
+  typedef struct packed {
+    logic [10:0] line;
+    logic        partial;
+    logic [15:0] waits;
+    logic        wait_read;
+  } write_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        store;
+    logic        partial;
+    logic [10:0] line;
+    logic [5:0]  tag;
+  } access_t;
+
+  int wq_depth = 6;
+
+  initial void'($value$plusargs("wq_depth=%d", wq_depth));
+
+  // state at the last edge
+  replay_t     replay [$];
+  write_t      book [8][$];
+  bit          read_valid = 1'b0;
+  logic [10:0] read_line = '0;
+  int          read_age = 0;
+  bit          read_first = 1'b0;
+  int          reads_open = 0;
+  bit          rmw_valid [8];
+  logic [10:0] rmw_line [8];
+  bit          rmw_bank [8];
+  int          busy_until [64];
+
+  // accesses accepted at the last edge
+  access_t     packet [SLOTS];
+  int          packet_edge = -1;
+  bit          write_valid = 1'b0;
+  logic [10:0] write_line = '0;
+
+  // outputs expected in the cycle after the last edge
+  bit          expect_valid = 1'b0;
+  logic        expect_hold = 1'b0;
+  logic        expect_wr_ready = 1'b0;
+  logic        expect_rd_ready = 1'b0;
+  logic [63:0] expect_busy = '0;
+  string       expect_reason = "";
+
+  // BIST
+  bit bist_armed = 1'b0;
+  bit bist_running = 1'b0;
+  int bist_begin = -1;
+  int bist_replays = 0;
+  int bist_loads = 0;
+  int bist_writes = 0;
+  int bist_reads = 0;
+
+  // launch edge of every load, by capture edge * 4 + slot
+  int launch [int];
+  int queued_writes = 0;
+  int compared = 0;
+  int compared_high = 0;
+  int compared_full = 0;
+
+  string notes [$];
+
+  function automatic void note(input string message);
+    notes.push_back(message);
+  endfunction
+
+  function automatic void clear();
+    replay.delete();
+    for (int b = 0; b < 8; b++) begin
+      book[b].delete();
+      rmw_valid[b] = 1'b0;
+      rmw_line[b] = '0;
+      rmw_bank[b] = 1'b0;
+    end
+    for (int t = 0; t < 64; t++) busy_until[t] = -1;
+    for (int s = 0; s < SLOTS; s++) packet[s] = '0;
+    packet_edge = -1;
+    write_valid = 1'b0;
+    read_valid = 1'b0;
+    read_first = 1'b0;
+    read_age = 0;
+    reads_open = 0;
+    expect_valid = 1'b0;
+    bist_armed = 1'b0;
+    bist_running = 1'b0;
+    launch.delete();
+    queued_writes = 0;
+  endfunction
+
+  initial clear();
+
+  function automatic int launch_of(input int key);
+    return launch.exists(key) ? launch[key] : -1;
+  endfunction
+
+  function automatic bit idle();
+    bit empty = replay.size() == 0 && !read_valid;
+    for (int b = 0; b < 8; b++) if (book[b].size() > 0) empty = 1'b0;
+    return empty;
+  endfunction
+
+  function automatic logic [63:0] busy_at(input int edge_number);
+    logic [63:0] busy = '0;
+    foreach (replay[i]) busy[replay[i].tag] = 1'b1;
+    for (int t = 0; t < 64; t++) if (busy_until[t] >= edge_number) busy[t] = 1'b1;
+    return busy;
+  endfunction
+
+  // arbitration helpers
+  function automatic bit rmw_blocks(input logic [10:0] line);
+    return rmw_valid[line[2:0]] && rmw_line[line[2:0]] == line;
+  endfunction
+
+  function automatic bit read_protects(input logic [10:0] line);
+    return read_valid && !read_first && read_line == line;
+  endfunction
+
+  function automatic bit protects(input logic [10:0] line);
+    foreach (replay[i]) if (replay[i].line == line) return 1'b1;
+    return read_protects(line);
+  endfunction
+
+  function automatic bit older_write(input logic [10:0] line, input bit head, input int limit);
+    int b = int'(line[2:0]);
+    for (int i = 0; i < limit && i < book[b].size(); i++)
+      if (book[b][i].line == line && (head ? !book[b][i].waits[0] : !book[b][i].wait_read)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit may_drain(input int b, input int old_entries);
+    return old_entries > 0 && book[b][0].waits == '0 && !book[b][0].wait_read && !rmw_blocks(book[b][0].line);
+  endfunction
+
+  function automatic void append_write(input logic [10:0] line, input bit partial, input bit wait_read);
+    write_t entry;
+    int b = int'(line[2:0]);
+    entry.line = line;
+    entry.partial = partial;
+    entry.waits = '0;
+    foreach (replay[i]) if (replay[i].line == line) entry.waits[i] = 1'b1;
+    entry.wait_read = wait_read;
+    if (book[b].size() >= wq_depth + 3)
+      note($sformatf("queue model: bank %0d queue holds %0d entries, more than WQ_DEPTH + 3", b, book[b].size()));
+    book[b].push_back(entry);
+    queued_writes++;
+  endfunction
+
+  // one cycle of the arbiters: the packet accepted at the edge that starts it, and the state at that edge
+  function automatic void arbitrate(input int cycle);
+    bit          taken [8];
+    bit          queued_bank [8];
+    int          old_entries [8];
+    int          count_at_edge [8];
+    bit          rmw_next [8];
+    logic [10:0] rmw_next_line [8];
+    logic [10:0] stored [$];
+    logic [63:0] busy = busy_at(cycle);
+    logic [63:0] tags_seen = '0;
+    bit          port_free = 1'b0;
+
+    for (int b = 0; b < 8; b++) begin
+      taken[b] = rmw_bank[b];
+      queued_bank[b] = 1'b0;
+      old_entries[b] = book[b].size();
+      count_at_edge[b] = book[b].size();
+      rmw_next[b] = 1'b0;
+      rmw_next_line[b] = '0;
+    end
+
+    // replay head, then the aged DMA read
+    if (replay.size() > 0) begin
+      int bank = int'(replay[0].line[2:0]);
+      for (int s = 0; s < SLOTS; s++)
+        if (!packet[s].valid || packet[s].store || int'(packet[s].line[2:0]) == bank) port_free = 1'b1;
+      if (port_free && !taken[bank]) begin
+        if (older_write(replay[0].line, 1'b1, book[bank].size())) begin
+          if (may_drain(bank, old_entries[bank])) drain(bank, taken, old_entries, rmw_next, rmw_next_line);
+        end else if (!rmw_blocks(replay[0].line)) begin
+          grant_head(cycle, taken);
+        end
+      end
+    end
+
+    if (read_valid && read_age >= READ_AGE && !taken[read_line[2:0]]) begin
+      int bank = int'(read_line[2:0]);
+      if (older_write(read_line, 1'b0, book[bank].size())) begin
+        if (may_drain(bank, old_entries[bank])) drain(bank, taken, old_entries, rmw_next, rmw_next_line);
+      end else if (!rmw_blocks(read_line)) begin
+        grant_read(taken);
+      end
+    end
+
+    // slots in order
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [10:0] line = packet[s].line;
+      int bank = int'(line[2:0]);
+      bit line_stored = 1'b0;
+      if (!packet[s].valid) continue;
+      foreach (stored[i]) if (stored[i] == line) line_stored = 1'b1;
+      if (!packet[s].store) begin
+        int key = packet_edge * 4 + s;
+        logic [5:0] tag = packet[s].tag;
+        if (!taken[bank] && !rmw_blocks(line) && !line_stored && !busy[tag] && !tags_seen[tag] &&
+            !older_entry(line, old_entries[bank])) begin
+          taken[bank] = 1'b1;
+          launch[key] = cycle + RETURN_EDGES;
+        end else begin
+          replay_t entry;
+          entry.key = 32'(key);
+          entry.line = line;
+          entry.tag = tag;
+          if (replay.size() >= REPLAY_ENTRIES)
+            note($sformatf("queue model: a load lost at edge %0d with %0d loads already waiting for replay", cycle,
+                           replay.size()));
+          replay.push_back(entry);
+        end
+        tags_seen[tag] = 1'b1;
+      end else begin
+        if (!taken[bank] && count_at_edge[bank] == 0 && !queued_bank[bank] && !rmw_blocks(line) && !protects(line)) begin
+          taken[bank] = 1'b1;
+          if (packet[s].partial) begin
+            rmw_next[bank] = 1'b1;
+            rmw_next_line[bank] = line;
+          end
+        end else begin
+          append_write(line, packet[s].partial, read_protects(line));
+          queued_bank[bank] = 1'b1;
+        end
+        stored.push_back(line);
+      end
+    end
+
+    // queue heads
+    for (int b = 0; b < 8; b++)
+      if (!taken[b] && may_drain(b, old_entries[b])) drain(b, taken, old_entries, rmw_next, rmw_next_line);
+
+    // DMA write, then the DMA read
+    if (write_valid) begin
+      int bank = int'(write_line[2:0]);
+      if (!taken[bank] && count_at_edge[bank] == 0 && !queued_bank[bank] && !rmw_blocks(write_line) &&
+          !protects(write_line))
+        taken[bank] = 1'b1;
+      else
+        append_write(write_line, 1'b0, read_protects(write_line));
+    end
+
+    // A queued write that waits for the read is younger and does not hold it back. A slot store earlier in this
+    // cycle was queued with the read's wait bit although the read may now be granted, and the bit clears with it.
+    if (read_valid && !taken[read_line[2:0]] && !rmw_blocks(read_line)) begin
+      int bank = int'(read_line[2:0]);
+      bit newer = 1'b0;
+      if (read_first) begin
+        foreach (stored[i]) if (stored[i] == read_line) newer = 1'b1;
+        if (write_valid && write_line == read_line) newer = 1'b1;
+      end
+      if (!newer && !older_write(read_line, 1'b0, read_first ? old_entries[bank] : book[bank].size()))
+        grant_read(taken);
+    end
+
+    // registered at the end of the cycle
+    if (read_valid) begin
+      read_first = 1'b0;
+      if (read_age < READ_AGE) read_age++;
+    end
+    for (int b = 0; b < 8; b++) begin
+      rmw_bank[b] = rmw_valid[b];
+      rmw_valid[b] = rmw_next[b];
+      rmw_line[b] = rmw_next_line[b];
+    end
+  endfunction
+
+  function automatic bit older_entry(input logic [10:0] line, input int limit);
+    int b = int'(line[2:0]);
+    for (int i = 0; i < limit && i < book[b].size(); i++) if (book[b][i].line == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void drain(input int b, inout bit taken [8], inout int old_entries [8], inout bit rmw_next [8],
+                                inout logic [10:0] rmw_next_line [8]);
+    write_t entry = book[b].pop_front();
+    taken[b] = 1'b1;
+    old_entries[b]--;
+    if (entry.partial) begin
+      rmw_next[b] = 1'b1;
+      rmw_next_line[b] = entry.line;
+    end
+  endfunction
+
+  function automatic void grant_head(input int cycle, inout bit taken [8]);
+    replay_t head = replay.pop_front();
+    taken[head.line[2:0]] = 1'b1;
+    launch[int'(head.key)] = cycle + RETURN_EDGES;
+    if (busy_until[head.tag] < cycle + RETURN_EDGES) busy_until[head.tag] = cycle + RETURN_EDGES;
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < book[b].size(); i++) book[b][i].waits = book[b][i].waits >> 1;
+  endfunction
+
+  function automatic void grant_read(inout bit taken [8]);
+    taken[read_line[2:0]] = 1'b1;
+    read_valid = 1'b0;
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < book[b].size(); i++) book[b][i].wait_read = 1'b0;
+  endfunction
+
+  // the outputs that the state at this edge and the accesses accepted at it give
+  function automatic void expect_outputs(input int edge_number);
+    int loads = 0;
+    int writes [8];
+    expect_reason = "";
+    for (int b = 0; b < 8; b++) writes[b] = book[b].size();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (packet[s].valid && !packet[s].store) loads++;
+      if (packet[s].valid && packet[s].store) writes[packet[s].line[2:0]]++;
+    end
+    if (write_valid) writes[write_line[2:0]]++;
+    expect_hold = replay.size() + loads + SLOTS > REPLAY_ENTRIES;
+    expect_wr_ready = 1'b1;
+    if (expect_hold) expect_reason = $sformatf(" (%0d loads waiting for replay, %0d accepted)", replay.size(), loads);
+    for (int b = 0; b < 8; b++) begin
+      if (writes[b] > wq_depth) begin
+        expect_hold = 1'b1;
+        expect_reason = {expect_reason, $sformatf(" (bank %0d: %0d writes)", b, writes[b])};
+      end
+      if (writes[b] >= wq_depth) expect_wr_ready = 1'b0;
+    end
+    expect_rd_ready = !read_valid && reads_open < RESPONSE_ENTRIES;
+    expect_busy = busy_at(edge_number);
+    expect_valid = 1'b1;
+  endfunction
+
+  // called at every clk edge out of reset, before the edge's own updates
+  function automatic void step(input int edge_index);
+    logic want_hold = expect_hold;
+    logic want_wr_ready = expect_wr_ready;
+    logic want_rd_ready = expect_rd_ready;
+
+    // the cycle after the last edge
+    if (expect_valid) begin
+      if (bist_armed && !bist_running && issue_hold && !dma_wr_ready && !dma_rd_ready &&
+          (!want_hold || want_wr_ready || want_rd_ready)) begin
+        bist_running = 1'b1;
+        bist_begin = edge_index - 1;
+        bist_replays = replay.size();
+        bist_loads = 0;
+        foreach (launch[key]) if (launch[key] > bist_begin) bist_loads++;
+        bist_writes = 0;
+        for (int b = 0; b < 8; b++) bist_writes += book[b].size();
+        bist_reads = reads_open;
+      end
+      if (bist_running && !issue_hold) begin
+        bist_running = 1'b0;
+        bist_armed = 1'b0;
+        if (!idle())
+          note($sformatf("queue model: BIST ended at edge %0d with loads, writes or a DMA read still waiting",
+                         edge_index - 1));
+      end
+      if (bist_running) begin
+        want_hold = 1'b1;
+        want_wr_ready = 1'b0;
+        want_rd_ready = 1'b0;
+      end
+      compared++;
+      if (want_hold) compared_high++;
+      if (!want_wr_ready) compared_full++;
+      if (issue_hold !== want_hold)
+        note($sformatf("issue_hold %b in the cycle after edge %0d, the queue rules give %b%s", issue_hold,
+                       edge_index - 1, want_hold, bist_running ? " (BIST)" : expect_reason));
+      if (dma_wr_ready !== want_wr_ready)
+        note($sformatf("dma_wr_ready %b in the cycle after edge %0d, the queue rules give %b%s", dma_wr_ready,
+                       edge_index - 1, want_wr_ready, bist_running ? " (BIST)" : expect_reason));
+      if (dma_rd_ready !== want_rd_ready)
+        note($sformatf("dma_rd_ready %b in the cycle after edge %0d, expected %b (DMA read register %s, %0d reads open)",
+                       dma_rd_ready, edge_index - 1, want_rd_ready, read_valid ? "full" : "empty", reads_open));
+      if (issue_busy !== expect_busy)
+        note($sformatf("issue_busy %h in the cycle after edge %0d, the queue model gives %h", issue_busy,
+                       edge_index - 1, expect_busy));
+    end
+
+    arbitrate(edge_index - 1);
+
+    // accesses accepted at this edge
+    for (int s = 0; s < SLOTS; s++) begin
+      packet[s] = '0;
+      if (!issue_hold && slot_valid[s]) begin
+        packet[s].valid = 1'b1;
+        packet[s].store = slot_store[s];
+        packet[s].partial = slot_be[s] != 32'hFFFF_FFFF;
+        packet[s].line = slot_addr[s][15:5];
+        packet[s].tag = slot_tag[s];
+      end
+    end
+    packet_edge = edge_index;
+    write_valid = dma_wr_valid && dma_wr_ready;
+    write_line = dma_wr_addr;
+    if (dma_rsp_valid && dma_rsp_ready) reads_open--;
+    if (dma_rd_valid && dma_rd_ready) begin
+      if (read_valid) note($sformatf("DMA read accepted at edge %0d while the DMA read register is full", edge_index));
+      read_valid = 1'b1;
+      read_line = dma_rd_addr;
+      read_age = 0;
+      read_first = 1'b1;
+      reads_open++;
+    end
+
+    expect_outputs(edge_index);
+  endfunction
 
 endmodule

@@ -1,5 +1,21 @@
 `timescale 1ns/1ps
 
+`ifndef FAKERAM_FAULTS
+`define FAKERAM_FAULTS
+// faults that a testbench plants between runs of its own, in any bank and macro (4 is the check macro)
+package fakeram_faults;
+  localparam int MAX_FAULTS = 16;
+  int count = 0;
+  int bank [MAX_FAULTS];
+  int macro [MAX_FAULTS];
+  int line [MAX_FAULTS];
+  int bit_index [MAX_FAULTS];
+  int value [MAX_FAULTS];
+  // -1 for a stuck bit, else the line whose write of the bit from 1 to 0 sets the bit of this line to 1
+  int aggressor [MAX_FAULTS];
+endpackage
+`endif
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -24,11 +40,16 @@ module fakeram_256x64 (
   endfunction
 
   // bank and macro are matched apart, since a netlist names the macro \u_check.u_ram inside the bank
+  int own_bank = -1;
+  int own_macro = -1;
+
   initial begin
     string arg;
     string path;
     int bank, macro, line, bit_index, value;
     path = $sformatf("%m");
+    for (int b = 0; b < 8; b++) if (path_has(path, $sformatf("u_bank%0d.", b))) own_bank = b;
+    for (int m = 0; m < 4; m++) if (path_has(path, $sformatf("u_data%0d", m))) own_macro = m;
     if ($value$plusargs("sram_fault=%s", arg) &&
         $sscanf(arg, "%d,%d,%d,%d,%d", bank, macro, line, bit_index, value) == 5 &&
         macro < 4 && path_has(path, $sformatf("u_bank%0d.", bank)) && path_has(path, $sformatf("u_data%0d", macro))) begin
@@ -43,12 +64,23 @@ module fakeram_256x64 (
   function automatic logic [63:0] stuck(input logic [7:0] addr, input logic [63:0] word);
     logic [63:0] result = word;
     if (fault_on && int'(addr) == fault_line) result[fault_bit] = fault_value;
+    for (int i = 0; i < fakeram_faults::count; i++)
+      if (fakeram_faults::bank[i] == own_bank && fakeram_faults::macro[i] == own_macro &&
+          fakeram_faults::aggressor[i] < 0 && fakeram_faults::line[i] == int'(addr))
+        result[fakeram_faults::bit_index[i]] = fakeram_faults::value[i][0];
     return result;
   endfunction
 
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in) mem[addr_in] <= stuck(addr_in, wd_in);
+      if (we_in) begin
+        mem[addr_in] <= stuck(addr_in, wd_in);
+        for (int i = 0; i < fakeram_faults::count; i++)
+          if (fakeram_faults::bank[i] == own_bank && fakeram_faults::macro[i] == own_macro &&
+              fakeram_faults::aggressor[i] == int'(addr_in) && mem[addr_in][fakeram_faults::bit_index[i]] &&
+              !wd_in[fakeram_faults::bit_index[i]])
+            mem[fakeram_faults::line[i]][fakeram_faults::bit_index[i]] <= 1'b1;
+      end
       rd_out <= stuck(addr_in, mem[addr_in]);
     end else begin
       rd_out <= 'x;
