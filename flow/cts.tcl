@@ -10,6 +10,13 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew
 report_clock_skew
 report_clock_latency
 
+# the registers that capture input ports clocked one buffer early, within the port skew
+# that the budgets allow, so that hold from a port with no delay needs little padding
+if {[llength $early_clock_gates]} {
+  clock_one_buffer_earlier $early_clock_gates
+  estimate_parasitics -placement
+}
+
 # port budgets follow the tree, so the constraints are read again now that it stands
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -21,7 +28,16 @@ report_wns
 report_tns
 report_worst_slack -min
 
-repair_design
+repair_design {*}$repair_design_options
+
+# nets held by case analysis in every mode get their trees too
+if {[llength $static_ports] || [llength $static_pins]} {
+  lift_static_nets $static_ports $static_pins
+  repair_design {*}$repair_design_options
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # the srams have one view, so their clock pins get extra hold uncertainty during repair.
 # A pin's uncertainty replaces the clock's, hence the constraints' 10 ps on top.
@@ -31,9 +47,9 @@ if {[llength $macros]} {
   set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
   set_clock_uncertainty -hold [expr {10 + $macro_hold_margin}] $macro_clock_pins
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
 restore_port_buffers $port_buffer
-repair_hold_inside $hold_margin
+repair_hold_inside $hold_margin $hold_cells
 
 detailed_placement
 check_placement -verbose

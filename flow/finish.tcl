@@ -1,4 +1,4 @@
-set checkpoint 8_route
+set checkpoint $::env(ROUTED)
 set ::clock_tree_built 1
 source flow/load_corners.tcl
 set_propagated_clock [all_clocks]

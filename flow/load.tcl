@@ -23,3 +23,7 @@ if {![info exists checkpoint]} {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
+# settings of the layout tool's own, beyond OpenROAD's commands
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}

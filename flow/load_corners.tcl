@@ -17,4 +17,8 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
+# settings of the layout tool's own, beyond OpenROAD's commands
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}
 source flow/port_buffers.tcl

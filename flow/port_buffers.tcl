@@ -37,9 +37,63 @@ proc restore_port_buffers {buffer_cell} {
 }
 
 # hold repair keeps off the port nets, so that each keeps its one buffer
-proc repair_hold_inside {hold_margin} {
+proc repair_hold_inside {hold_margin {hold_cells {}}} {
   set nets [input_port_nets]
   set_dont_touch $nets
+  if {[llength $hold_cells]} {
+    unset_dont_use [get_lib_cells $hold_cells]
+  }
   repair_timing -hold -hold_margin $hold_margin
+  if {[llength $hold_cells]} {
+    set_dont_use [get_lib_cells $hold_cells]
+  }
   unset_dont_touch $nets
+}
+
+# Nets held constant by case analysis in every mode get no slew repair, so their
+# trees are built with the case analysis lifted; the caller reads the constraints again.
+proc lift_static_nets {ports pins} {
+  foreach port $ports {
+    unset_case_analysis [get_ports $port]
+  }
+  foreach pin $pins {
+    unset_case_analysis [get_pins $pin]
+  }
+}
+
+# A clock gate moved onto the net ahead of its driver is clocked one buffer
+# earlier; the registers behind it then sit before the mean arrival.
+proc clock_one_buffer_earlier {patterns} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pattern $patterns {
+    foreach cell [get_cells $pattern] {
+      set inst [$block findInst [get_full_name $cell]]
+      set clock_pin ""
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "CLOCK"} {
+          set clock_pin $term
+        }
+      }
+      if {$clock_pin eq ""} {
+        set clock_pin [$inst findITerm CLK]
+      }
+      set net [$clock_pin getNet]
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "clock_one_buffer_earlier: [$inst getName] is not driven by a clock buffer"
+      }
+      set upper [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      puts "clock: [$inst getName] moved from [$net getName] to [$upper getName], ahead of [$driver getName]"
+      incr moved
+    }
+  }
+  return $moved
 }

@@ -23,9 +23,9 @@ report_tns -min
 # repair on the global routes, and route the moved cells again.
 # the extra sram hold of the tree stage is not asked again, because here it only cost setup into the srams
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
 restore_port_buffers $port_buffer
-repair_hold_inside $hold_margin
+repair_hold_inside $hold_margin $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt

@@ -68,7 +68,15 @@ set cts_max_skew 30
 
 # repair after the tree, in ps
 set setup_margin 10
-set hold_margin 5
+# flat timing has taken 4 to 6 ps from a block's hold, and sign-off's fast corner reads
+# about 4 ps below this repair's, so the bank keeps 16 ps in hand
+set hold_margin 16
+set repair_design_options {}
+set repair_timing_options {}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set early_clock_gates {}
+set static_ports {}
+set static_pins {}
 # extra hold at the srams' own pins, where the single view leaves the fast corner unseen
 set macro_hold_margin 50
 

@@ -1,0 +1,103 @@
+set checkpoint 8_route
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# timing on the route's own extraction, a file for each corner, since repair before
+# detailed routing went by estimates that the routed clock wires then moved
+# a route left with faults has no extraction; it passes on unchanged, to be judged as it is
+set spef $results/8_route.spef
+if {![file exists $spef]} {
+  puts "eco: no extraction of the route in $spef, so no repair is made and the route passes on unchanged"
+  write_db $results/8_eco.odb
+  write_def $results/8_eco.def
+  file delete $results/8_eco.spef
+  exit 0
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+proc report_eco {title} {
+  puts "eco: $title"
+  report_worst_slack -max
+  report_wns
+  report_tns
+  report_worst_slack -min
+  report_wns -min
+  report_tns -min
+}
+report_eco "before, extracted"
+
+# what each net connects and where each cell stands, to find the wires that the repair breaks
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach term [$net getITerms] {
+      lappend names "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+set pins_before [net_pins]
+set places_before [cell_places]
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
+restore_port_buffers $port_buffer
+repair_hold_inside $hold_margin $hold_cells
+detailed_placement
+check_placement -verbose
+
+# wires of nets whose pins changed or whose cells moved are laid again
+set block [ord::get_db_block]
+set touched {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+dict for {name place} [cell_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    foreach term [[$block findInst $name] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
+detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1 {*}$detail_route_options
+check_placement
+global_connect
+
+write_db $results/8_eco.odb
+write_def $results/8_eco.def
+
+file delete $results/8_eco.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/8_eco.spef
+read_spef -corner slow $results/8_eco.spef
+read_spef -corner fast $results/8_eco.spef
+report_eco "after, extracted"
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "cells: [llength [$block getInsts]]"
