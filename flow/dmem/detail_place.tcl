@@ -20,7 +20,7 @@ estimate_parasitics -placement
 
 # port buffers, then slew, load and fan-out, then setup
 buffer_ports -buffer_cell $port_buffer
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup
 puts "detail place: [expr {[llength [$block getInsts]] - $start_cells}] cells added by the repairs"
 

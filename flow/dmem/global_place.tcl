@@ -39,6 +39,33 @@ foreach group [$block getGroups] {
   puts "global place: fence [$group getName], $members instances"
 }
 
+# each column's merge and its banks' return registers in the channel east of the column, along
+# the banks' read data pins, so that no merge drifts east along the chain towards the return ports
+set dbu [$block getDbUnitsPerMicron]
+for {set column 0} {$column < [llength $bank_columns]} {incr column} {
+  lassign [lindex $bank_columns $column] north_bank south_bank
+  set north_box [[$block findInst $north_bank] getBBox]
+  set south_box [[$block findInst $south_bank] getBBox]
+  set x1 [expr {[$north_box xMax] + round($bank_halo * $dbu)}]
+  set x2 [expr {$x1 + round($merge_width * $dbu)}]
+  set y1 [expr {[$south_box yMax] - round($merge_reach * $dbu)}]
+  set y2 [expr {[$north_box yMin] + round($merge_reach * $dbu)}]
+  set region [odb::dbRegion_create $block merge$column]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region merge$column]
+  set names [list [format $merge_cells $column]]
+  foreach bank [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+    lappend names [format $return_cells $bank]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [has_prefix [$inst getName] $names]} {
+      $group addInst $inst
+    }
+  }
+  puts "global place: merge$column, [llength [$group getInsts]] instances"
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement {*}$global_place_options -density $place_density
 

@@ -43,6 +43,11 @@ set fence_output_cones {dma}
 # spine and beside the bank, whose read data pins run up its east edge
 set return_cells {u_return.g_bank[%d].}
 set return_reach 130.0
+# each column's merge with its banks' return registers fenced in the channel east of the
+# column, as far from the spine as the read data pins reach
+set merge_cells {u_return.g_column[%d].u_merge}
+set merge_reach 124.0
+set merge_width 10.53
 
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -63,13 +68,15 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 2.16
 set m5_offset 1.0
+# m6 pairs every 10.7 um, so that a bank's m5 strap between two of them is fed
+# at both ends within its share; m8 and m9 at the layers' widest, 2.0 um
 set m6_width 0.288
 set m6_spacing 0.096
-set corridor_height 20.0
-set m7_width 0.544
+set corridor_height 10.0
+set m7_width 0.8
 set m7_pitch 10.8
-set upper_width 1.6
-set upper_pitch 10.8
+set upper_width 2.0
+set upper_pitch 5.4
 set bump_pitch 50.0
 set bump_pad 16.0
 # contact points along a strap under a pad, from the pad's centre
@@ -92,6 +99,8 @@ set global_place_options {}
 # wires before routing are estimated on m5: the long ones are the buses on m6,
 # and the platform's average of all layers, at 32 ohm/um, doubled the repeaters
 set signal_wire_layer M5
+set repair_design_options {}
+set repair_timing_options {}
 set port_buffer BUFx3_ASAP7_75t_L
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}
@@ -105,16 +114,23 @@ set cts_cluster_size 64
 set cts_wire_layer M5
 set cts_max_skew 30
 
-# repair after the tree, in ps
+# the slot capture gates one buffer early: a port's hold is judged from the mean arrival
+# with no credit for the tree that its reference and the register share
+set early_clock_gates {u_arbiter.g_cap_data*.u_gate.u_icg}
+# held by case analysis in every mode, so repair leaves them unbuffered unless told
+set static_ports {test_mode scan_en}
+set static_pins {u_bist.bist_en$_*/QN}
+
+# repair after the tree, in ps; hold padding may use the kit's hold buffers
 set setup_margin 10
 set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
-# The spine carries the pins of two banks and the buses along it, and the
-# cut west of the first column about 5,300 nets, against some 6,200 horizontal
-# tracks in all: every track is offered, and the route is taken as it ends, with
-# overflow and a time limit on the detailed router, since a first full pass is
-# wanted before the floorplan changes.
+# Without a reserve on M6 and M7 the global routes promised tracks that the
+# straps' via arrays and the channels' pin access did not leave, and the
+# detailed router's count rose from pass to pass, so both keep 15%. The route
+# is taken as it ends, with a time limit on the detailed router.
 set route_adjustment 0.1
 set route_layer_adjustments {M6 0.15 M7 0.15}
 set global_route_options {-allow_congestion}
