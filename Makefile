@@ -22,6 +22,13 @@ export PLATFORM_DIR LIB_FILES LEF_FILES MACROS
 
 include tools/tools.mk
 
+# the IR hot-spot stage stands between the routed layout and final for a level set to 1 here,
+# and final and flat timing then read its layout
+IR_FIX_BANK ?= 0
+IR_FIX_TOP ?= 0
+bank_routed = $(if $(filter 1,$(IR_FIX_BANK)),8_ir,8_eco)
+top_routed = $(if $(filter 1,$(IR_FIX_TOP)),8_ir,8_eco)
+
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE
@@ -43,13 +50,21 @@ define step
 	  if [ $$status -ne 0 ]; then tail -20 $(RESULTS_DIR)/logs/$(1).log; exit $$status; fi
 endef
 
+# IR maps of both rails, red at the level's budget
+ir_flow = flow/ir_analysis.tcl flow/ir_map.tcl flow/$(DESIGN_NAME)/ir_settings.tcl
+define ir_maps
+	@python3 scripts/heat_map.py ir $(1)/VDD.voltage.csv --net VDD $(2) --out $(1)/VDD.png > $(1)/maps.txt
+	@python3 scripts/heat_map.py ir $(1)/VSS.voltage.csv --net VSS $(2) --out $(1)/VSS.png >> $(1)/maps.txt
+	@cat $(1)/maps.txt
+endef
+
 # bank partition
 bank := $(BUILD)/dmem_bank
 BANK_RTL := rtl/dmem_pkg.sv rtl/dmem_bank.sv $(wildcard rtl/dmem_bank_*.sv) rtl/dmem_bist_compare.sv \
   rtl/dmem_clock_gate.sv rtl/dmem_secded_encode.sv rtl/dmem_secded_decode.sv \
   rtl/dmem_sram_data.sv rtl/dmem_sram_check.sv
 BANK_SDC := $(wildcard constraints/dmem_bank_*.sdc)
-BANK_FLOW := flow/load.tcl flow/dmem_bank/settings.tcl $(BANK_SDC)
+BANK_FLOW := flow/load.tcl $(LAYOUT_HOOK) flow/dmem_bank/settings.tcl $(BANK_SDC)
 
 $(bank)/%: export DESIGN_NAME := dmem_bank
 $(bank)/%: export RESULTS_DIR := $(bank)
@@ -183,35 +198,55 @@ $(bank)/eq_placed.pass: $(bank)/6_detail_place.odb
 equiv-bank: $(bank)/eq_synth.pass
 equiv-bank-placed: $(bank)/eq_placed.pass
 
-# the bank as the top reads it: LEF abstract and a Liberty view a corner, each in a session of its own
+# the bank as the top and the chip read it: LEF abstract, GDS, netlist, the constraints of each mode,
+# and the extracted wires and Liberty view of each corner, in a session of its own
 VIEW_CORNERS := SS FF TT
+VIEW_MODES := func bist shift
 slow_libs := $(LIB_FILES)
 corner_libs = $(subst _SS_,_$(1)_,$(slow_libs))
 view_cmd = SDC_FILE=constraints/dmem_bank_view.sdc VIEW_CORNER=$(1) LIB_FILES="$(call corner_libs,$(1))" \
-  $(call pnr_cmd,flow/dmem_bank/timing_view.tcl)
+  $(call pnr_cmd,$(2))
+mode_sdc_cmd = SDC_FILE=constraints/dmem_bank_$(1).sdc TIMING_MODE=$(1) $(call corners_pnr_cmd,flow/mode_sdc.tcl)
 bank_views := $(bank)/views
 .PHONY: views-bank
-views-bank: $(bank_views)/dmem_bank.lef $(VIEW_CORNERS:%=$(bank_views)/dmem_bank_%.lib)
+views-bank: $(addprefix $(bank_views)/dmem_bank,.lef .gds .v $(VIEW_MODES:%=_%.sdc) \
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_CORNERS:%=_%.lib))
 
 $(bank)/stamps/abstract: $(bank)/9_final.odb FORCE
-	$(call stamp,$< $(BANK_FLOW) flow/dmem_bank/abstract.tcl,$(call pnr_cmd,))
+	$(call stamp,$< $(BANK_FLOW) flow/abstract.tcl,$(call pnr_cmd,))
 $(bank_views)/dmem_bank.lef: $(bank)/stamps/abstract
-	$(call step,abstract,$(call pnr_cmd,flow/dmem_bank/abstract.tcl))
+	$(call step,abstract,$(call pnr_cmd,flow/abstract.tcl))
 
-$(bank)/stamps/view_%: $(bank)/9_final.odb FORCE
-	$(call stamp,$< $(bank)/8_route.spef $(BANK_FLOW) flow/dmem_bank/timing_view.tcl,$(call view_cmd,$*))
+$(bank)/stamps/spef_%: $(bank)/9_final.odb FORCE
+	$(call stamp,$< $(BANK_FLOW) flow/extract.tcl,$(call view_cmd,$*,flow/extract.tcl))
+$(bank_views)/dmem_bank_%.spef: $(bank)/stamps/spef_%
+	$(call step,spef_$*,$(call view_cmd,$*,flow/extract.tcl))
+
+$(bank)/stamps/view_%: $(bank)/9_final.odb $(bank_views)/dmem_bank_%.spef FORCE
+	$(call stamp,$< $(bank_views)/dmem_bank_$*.spef $(BANK_FLOW) flow/timing_view.tcl,$(call view_cmd,$*,flow/timing_view.tcl))
 $(bank_views)/dmem_bank_%.lib: $(bank)/stamps/view_%
-	$(call step,view_$*,$(call view_cmd,$*))
+	$(call step,view_$*,$(call view_cmd,$*,flow/timing_view.tcl))
+
+$(bank)/stamps/sdc_%: $(bank)/9_final.odb FORCE
+	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/mode_sdc.tcl,$(call mode_sdc_cmd,$*))
+$(bank_views)/dmem_bank_%.sdc: $(bank)/stamps/sdc_%
+	$(call step,sdc_$*,$(call mode_sdc_cmd,$*))
+
+$(bank_views)/dmem_bank.gds: $(bank)/9_final.gds
+	cp $< $@
+$(bank_views)/dmem_bank.v: $(bank)/9_final.odb
+	cp $(bank)/9_final.v $@
 
 # bank: clock tree, routing and the final layout with its GDS
 .PHONY: cts-bank route-bank gds-bank
 cts-bank: $(bank)/7_cts.odb $(bank)/reports/7_cts_SS.txt $(bank)/reports/7_cts_FF.txt
-route-bank: $(bank)/8_route.odb $(bank)/reports/8_route_SS.txt $(bank)/reports/8_route_FF.txt
+route-bank: $(bank)/8_eco.odb $(bank)/reports/8_route_SS.txt $(bank)/reports/8_route_FF.txt \
+  $(bank)/reports/8_eco_SS.txt $(bank)/reports/8_eco_FF.txt
 gds-bank: $(bank)/9_final.gds
 
 # these stages load the slow and the fast corner together
 corners_pnr_cmd = FAST_LIB_FILES="$(call corner_libs,FF)" $(call pnr_cmd,$(1))
-BANK_CORNERS_FLOW := flow/load_corners.tcl flow/port_buffers.tcl flow/dmem_bank/settings.tcl $(BANK_SDC)
+BANK_CORNERS_FLOW := flow/load_corners.tcl $(LAYOUT_HOOK) flow/port_buffers.tcl flow/dmem_bank/settings.tcl $(BANK_SDC)
 
 $(bank)/stamps/cts: $(bank)/6_detail_place.odb FORCE
 	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/cts.tcl,$(call corners_pnr_cmd,))
@@ -223,10 +258,36 @@ $(bank)/stamps/route: $(bank)/7_cts.odb FORCE
 $(bank)/8_route.odb: $(bank)/stamps/route
 	$(call step,8_route,$(call corners_pnr_cmd,flow/route.tcl))
 
-$(bank)/stamps/final: $(bank)/8_route.odb FORCE
-	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/finish.tcl,$(call corners_pnr_cmd,))
+# repair on the route's own extraction, and the changed nets routed again
+$(bank)/stamps/eco: $(bank)/8_route.odb FORCE
+	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/eco.tcl,$(call corners_pnr_cmd,))
+$(bank)/8_eco.odb: $(bank)/stamps/eco
+	$(call step,8_eco,$(call corners_pnr_cmd,flow/eco.tcl))
+
+$(bank)/stamps/final: $(bank)/$(bank_routed).odb FORCE
+	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/finish.tcl,ROUTED=$(bank_routed) $(call corners_pnr_cmd,))
 $(bank)/9_final.odb: $(bank)/stamps/final
-	$(call step,9_final,$(call corners_pnr_cmd,flow/finish.tcl))
+	$(call step,9_final,ROUTED=$(bank_routed) $(call corners_pnr_cmd,flow/finish.tcl))
+
+# static IR of a routed stage at 1.25 times the virus power, with its maps, and the hot-spot
+# stage, which adds stripes and vias and spreads clock buffers where the drop is high
+ir_map_bank = --supply 0.63 --width 69.174 --height 174.42 --scale 4.725 --pixel 1
+.PHONY: ir-map-bank ir-bank
+ir-map-bank: $(bank)/ir/8_eco/VDD.png
+ir-bank: $(bank)/8_ir.odb $(bank)/reports/8_ir_SS.txt $(bank)/reports/8_ir_FF.txt \
+  $(bank)/ir/8_eco/VDD.png $(bank)/ir/8_ir/VDD.png
+
+$(bank)/stamps/ir_map_%: $(bank)/%.odb FORCE
+	$(call stamp,$< $(wildcard $(bank)/$*.spef) $(BANK_FLOW) $(ir_flow),$(call pnr_cmd,))
+$(bank)/ir/%/summary.txt: $(bank)/stamps/ir_map_%
+	$(call step,ir_map_$*,CHECKPOINT=$* $(call pnr_cmd,flow/ir_map.tcl))
+$(bank)/ir/%/VDD.png $(bank)/ir/%/VSS.png: $(bank)/ir/%/summary.txt scripts/heat_map.py
+	$(call ir_maps,$(@D),$(ir_map_bank))
+
+$(bank)/stamps/ir_fix: $(bank)/8_eco.odb FORCE
+	$(call stamp,$< $(wildcard $(bank)/8_eco.spef) $(BANK_CORNERS_FLOW) $(ir_flow) flow/ir_fix.tcl,$(call corners_pnr_cmd,))
+$(bank)/8_ir.odb: $(bank)/stamps/ir_fix
+	$(call step,8_ir,CHECKPOINT=8_eco $(call corners_pnr_cmd,flow/ir_fix.tcl))
 
 # timing of a stage at one corner, in a session of its own, as sign-off reads it
 corner_report_cmd = CHECKPOINT=$(1) TIMING_MODE=func VIEW_CORNER=$(2) LIB_FILES="$(call corner_libs,$(2))" \
@@ -252,7 +313,8 @@ clean-bank:
 # top: synthesis so far, with the banks as black boxes
 top := $(BUILD)/dmem
 TOP_RTL := rtl/dmem_pkg.sv $(filter-out rtl/dmem_pkg.sv,$(wildcard rtl/dmem*.sv))
-TOP_SDC := $(filter-out $(BANK_SDC),$(wildcard constraints/dmem_*.sdc))
+# the view constraints are read by the views alone, so they stay out of the layout stages' inputs
+TOP_SDC := $(filter-out $(BANK_SDC) constraints/dmem_view.sdc,$(wildcard constraints/dmem_*.sdc))
 
 $(top)/%: export DESIGN_NAME := dmem
 $(top)/%: export RESULTS_DIR := $(top)
@@ -271,7 +333,7 @@ $(top)/synth/dmem.v: $(top)/stamps/synth
 # top layout: the banks are macros, read from their placed abstract and slow-corner view
 bank_lef := $(bank_views)/dmem_bank.lef
 bank_slow_lib := $(bank_views)/dmem_bank_SS.lib
-TOP_FLOW := flow/load.tcl flow/dmem/settings.tcl $(TOP_SDC) $(bank_lef) $(bank_slow_lib)
+TOP_FLOW := flow/load.tcl $(LAYOUT_HOOK) flow/dmem/settings.tcl $(TOP_SDC) $(bank_lef) $(bank_slow_lib)
 top_pnr_cmd = LEF_FILES="$(LEF_FILES) $(bank_lef)" LIB_FILES="$(LIB_FILES) $(bank_slow_lib)" $(call pnr_cmd,$(1))
 
 .PHONY: floorplan-top pdn-top gp-top place-top timing-top picture-top check-floorplan-top check-floorplan-top-bad
@@ -334,14 +396,15 @@ signoff/dmem_bumps.toml: $(top)/2_pdn.odb
 
 # top: clock tree, routing and the final layout, both corners loaded, the banks from their views
 bank_fast_lib := $(bank_views)/dmem_bank_FF.lib
-TOP_CORNERS_FLOW := flow/load_corners.tcl flow/port_buffers.tcl flow/dmem/settings.tcl $(TOP_SDC) \
+TOP_CORNERS_FLOW := flow/load_corners.tcl $(LAYOUT_HOOK) flow/port_buffers.tcl flow/dmem/settings.tcl $(TOP_SDC) \
   $(bank_lef) $(bank_slow_lib) $(bank_fast_lib)
 top_corners_cmd = LEF_FILES="$(LEF_FILES) $(bank_lef)" LIB_FILES="$(LIB_FILES) $(bank_slow_lib)" \
   FAST_LIB_FILES="$(call corner_libs,FF) $(bank_fast_lib)" $(call pnr_cmd,$(1))
 
 .PHONY: cts-top route-top gds-top
 cts-top: $(top)/7_cts.odb $(top)/reports/7_cts_SS.txt $(top)/reports/7_cts_FF.txt
-route-top: $(top)/8_route.odb $(top)/reports/8_route_SS.txt $(top)/reports/8_route_FF.txt
+route-top: $(top)/8_eco.odb $(top)/reports/8_route_SS.txt $(top)/reports/8_route_FF.txt \
+  $(top)/reports/8_eco_SS.txt $(top)/reports/8_eco_FF.txt
 gds-top: $(top)/final/dmem.gds
 
 $(top)/stamps/cts: $(top)/6_detail_place.odb FORCE
@@ -354,10 +417,48 @@ $(top)/stamps/route: $(top)/7_cts.odb FORCE
 $(top)/8_route.odb: $(top)/stamps/route
 	$(call step,8_route,$(call top_corners_cmd,flow/route.tcl))
 
-$(top)/stamps/final: $(top)/8_route.odb FORCE
-	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/finish.tcl,$(call top_corners_cmd,))
+$(top)/stamps/eco: $(top)/8_route.odb FORCE
+	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/eco.tcl,$(call top_corners_cmd,))
+$(top)/8_eco.odb: $(top)/stamps/eco
+	$(call step,8_eco,$(call top_corners_cmd,flow/eco.tcl))
+
+$(top)/stamps/final: $(top)/$(top_routed).odb FORCE
+	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/finish.tcl,ROUTED=$(top_routed) $(call top_corners_cmd,))
 $(top)/9_final.odb: $(top)/stamps/final
-	$(call step,9_final,$(call top_corners_cmd,flow/finish.tcl))
+	$(call step,9_final,ROUTED=$(top_routed) $(call top_corners_cmd,flow/finish.tcl))
+
+# static IR of a routed stage, each bank adding its own drop from its map of the stage that the
+# top was built from, and the hot-spot stage
+ir_map_top = --supply 0.63 --width 365.9 --height 363.42 --scale 14.175 --pixel 2
+bank_ir_summary = $(bank)/ir/$(bank_routed)/summary.txt
+.PHONY: ir-map-top ir-top ir-map-bad
+ir-map-top: $(top)/ir/8_eco/VDD.png
+ir-top: $(top)/8_ir.odb $(top)/reports/8_ir_SS.txt $(top)/reports/8_ir_FF.txt \
+  $(top)/ir/8_eco/VDD.png $(top)/ir/8_ir/VDD.png
+
+$(top)/stamps/ir_map_%: $(top)/%.odb $(bank_ir_summary) FORCE
+	$(call stamp,$< $(top)/bumps.toml $(bank_ir_summary) $(TOP_FLOW) $(ir_flow),$(call top_pnr_cmd,))
+$(top)/ir/%/summary.txt: $(top)/stamps/ir_map_%
+	$(call step,ir_map_$*,CHECKPOINT=$* IR_BLOCK_SUMMARY=$(bank_ir_summary) $(call top_pnr_cmd,flow/ir_map.tcl))
+$(top)/ir/%/VDD.png $(top)/ir/%/VSS.png: $(top)/ir/%/summary.txt scripts/heat_map.py
+	$(call ir_maps,$(@D),$(ir_map_top))
+
+# the map must fail on bumps that give no VSS points
+ir-map-bad: $(top)/8_eco.odb
+	@mkdir -p $(top)/bad_ir
+	@ln -sf $(abspath $(top)/8_eco.odb) $(top)/bad_ir/8_eco.odb
+	@sed '/^sources.VSS/,$$d' $(top)/bumps.toml > $(top)/bad_ir/bumps.toml
+	@if DESIGN_NAME=dmem RESULTS_DIR=$(top)/bad_ir SDC_FILE=constraints/dmem_func.sdc CHECKPOINT=8_eco \
+	    $(call top_pnr_cmd,flow/ir_map.tcl) > $(top)/bad_ir/map.log 2>&1; then \
+	  echo "ir-map-bad: the map ran without VSS sources"; exit 1; fi
+	@if grep -q "no VSS source points" $(top)/bad_ir/map.log; then \
+	  echo "ir-map-bad: the map failed on bumps without VSS points, as it must"; \
+	else echo "ir-map-bad: the map failed, but not on the missing points"; exit 1; fi
+
+$(top)/stamps/ir_fix: $(top)/8_eco.odb FORCE
+	$(call stamp,$< $(wildcard $(top)/8_eco.spef) $(top)/bumps.toml $(TOP_CORNERS_FLOW) $(ir_flow) flow/ir_fix.tcl,$(call top_corners_cmd,))
+$(top)/8_ir.odb: $(top)/stamps/ir_fix
+	$(call step,8_ir,CHECKPOINT=8_eco $(call top_corners_cmd,flow/ir_fix.tcl))
 
 # one corner a session, the banks from that corner's view
 top_report_cmd = CHECKPOINT=$(1) TIMING_MODE=func VIEW_CORNER=$(2) LEF_FILES="$(LEF_FILES) $(bank_lef)" \
@@ -379,6 +480,44 @@ $(top)/final/dmem.gds: $(top)/9_final.odb $(bank)/9_final.gds flow/merge_gds.py
 	  $(addprefix --lef ,$(LEF_FILES) $(bank_lef)) $(addprefix --gds ,$(bank_gds_files)) \
 	  --macro-gds dmem_bank=$(bank)/9_final.gds --allow-empty 'fakeram*' --out $@)
 
+# top: the same views from its final layout, the banks from their own views at each corner
+top_views := $(top)/views
+top_view_cmd = SDC_FILE=constraints/dmem_view.sdc VIEW_CORNER=$(1) LEF_FILES="$(LEF_FILES) $(bank_lef)" \
+  LIB_FILES="$(call corner_libs,$(1)) $(bank_views)/dmem_bank_$(1).lib" $(call pnr_cmd,$(2))
+top_mode_sdc_cmd = SDC_FILE=constraints/dmem_$(1).sdc TIMING_MODE=$(1) $(call top_corners_cmd,flow/mode_sdc.tcl)
+TOP_VIEW_FLOW := flow/load.tcl $(LAYOUT_HOOK) flow/dmem/settings.tcl constraints/dmem_view.sdc
+
+.PHONY: views-top views
+views-top: $(addprefix $(top_views)/dmem,.lef .gds .v $(VIEW_MODES:%=_%.sdc) \
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_CORNERS:%=_%.lib))
+views: views-bank views-top
+
+$(top)/stamps/abstract: $(top)/9_final.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/abstract.tcl,$(call top_pnr_cmd,))
+$(top_views)/dmem.lef: $(top)/stamps/abstract
+	$(call step,abstract,$(call top_pnr_cmd,flow/abstract.tcl))
+
+# the router's violations stop the extraction, and with it every Liberty view of the top
+$(top)/stamps/spef_%: $(top)/9_final.odb FORCE
+	$(call stamp,$< $(TOP_VIEW_FLOW) flow/extract.tcl,$(call top_view_cmd,$*,flow/extract.tcl))
+$(top_views)/dmem_%.spef: $(top)/stamps/spef_%
+	$(call step,spef_$*,$(call top_view_cmd,$*,flow/extract.tcl))
+
+$(top)/stamps/view_%: $(top)/9_final.odb $(top_views)/dmem_%.spef $(bank_views)/dmem_bank_%.lib FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_VIEW_FLOW) flow/timing_view.tcl,$(call top_view_cmd,$*,flow/timing_view.tcl))
+$(top_views)/dmem_%.lib: $(top)/stamps/view_%
+	$(call step,view_$*,$(call top_view_cmd,$*,flow/timing_view.tcl))
+
+$(top)/stamps/sdc_%: $(top)/9_final.odb FORCE
+	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/mode_sdc.tcl,$(call top_mode_sdc_cmd,$*))
+$(top_views)/dmem_%.sdc: $(top)/stamps/sdc_%
+	$(call step,sdc_$*,$(call top_mode_sdc_cmd,$*))
+
+$(top_views)/dmem.gds: $(top)/final/dmem.gds
+	cp $< $@
+$(top_views)/dmem.v: $(top)/9_final.odb
+	cp $(top)/9_final.v $@
+
 # the project's floorplan and scan check, on the placed top
 check_floorplan_top = python3 scripts/check_floorplan.py --top --settings flow/dmem/settings.tcl \
   $(addprefix --lef ,$(LEF_FILES) $(bank_lef)) --limits signoff/dmem.limits.toml --bumps $(top)/bumps.toml
@@ -399,9 +538,9 @@ clean-top:
 # flat timing: the top with the gates and wires of its eight banks, every mode at the slow and the
 # fast corner, a session each
 FLAT_TOP_NETLIST ?= $(BUILD)/dmem/9_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/dmem/8_route.spef
+FLAT_TOP_SPEF ?= $(BUILD)/dmem/$(top_routed).spef
 FLAT_BANK_NETLIST ?= $(BUILD)/dmem_bank/9_final.v
-FLAT_BANK_SPEF ?= $(BUILD)/dmem_bank/8_route.spef
+FLAT_BANK_SPEF ?= $(BUILD)/dmem_bank/$(bank_routed).spef
 FLAT_MODES := func bist shift
 FLAT_CORNERS := SS FF
 flat := $(BUILD)/flat
@@ -458,3 +597,19 @@ include model/model.mk
 
 # the project's own simulation checks: reset to known outputs, and scan shift
 include tools/checks.mk
+
+# the top's units synthesized alone with the top's script, for the size of each in the specification
+TOP_UNITS := dmem_arbiter dmem_return dmem_regs dmem_ahb dmem_bist
+units := $(BUILD)/units
+.PHONY: synth-units
+synth-units: $(TOP_UNITS:%=$(units)/%/synth/%.v)
+	@for unit in $(TOP_UNITS); do \
+	  printf '%-14s %s\n' $$unit "$$(grep -m1 '^cells ' $(units)/$$unit/logs/synth.log)"; done
+
+$(units)/%/synth/%.v: $(TOP_RTL) tools/synth.tcl
+	@mkdir -p $(units)/$*/logs
+	@{ echo "create_clock -name clk -period 1111 [get_ports -quiet clk]"; \
+	  echo "create_clock -name hclk -period 3333 [get_ports -quiet hclk]"; } > $(units)/$*/clocks.sdc
+	@echo "$*: synthesis"
+	@DESIGN_NAME=$* RESULTS_DIR=$(units)/$* SDC_FILE=$(units)/$*/clocks.sdc RTL_FILES="$(TOP_RTL)" \
+	  $(synth_cmd) > $(units)/$*/logs/synth.log 2>&1 || { tail -20 $(units)/$*/logs/synth.log; exit 1; }
