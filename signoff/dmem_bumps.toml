@@ -2,356 +2,741 @@
 # written by flow/dmem/pdn.tcl from the grid of 2_pdn.odb
 [power]
 sources.VDD = [
-  ["M9", 30.780, 19.000],
-  ["M9", 30.780, 22.000],
-  ["M9", 30.780, 25.000],
-  ["M9", 30.780, 28.000],
-  ["M9", 30.780, 31.000],
-  ["M9", 19.980, 19.000],
-  ["M9", 19.980, 22.000],
-  ["M9", 19.980, 25.000],
-  ["M9", 19.980, 28.000],
-  ["M9", 19.980, 31.000],
-  ["M9", 127.980, 19.000],
-  ["M9", 127.980, 22.000],
-  ["M9", 127.980, 25.000],
-  ["M9", 127.980, 28.000],
-  ["M9", 127.980, 31.000],
-  ["M9", 117.180, 19.000],
-  ["M9", 117.180, 22.000],
-  ["M9", 117.180, 25.000],
-  ["M9", 117.180, 28.000],
-  ["M9", 117.180, 31.000],
-  ["M9", 225.180, 19.000],
-  ["M9", 225.180, 22.000],
-  ["M9", 225.180, 25.000],
-  ["M9", 225.180, 28.000],
-  ["M9", 225.180, 31.000],
-  ["M9", 322.380, 19.000],
-  ["M9", 322.380, 22.000],
-  ["M9", 322.380, 25.000],
-  ["M9", 322.380, 28.000],
-  ["M9", 322.380, 31.000],
-  ["M9", 73.980, 69.000],
-  ["M9", 73.980, 72.000],
-  ["M9", 73.980, 75.000],
-  ["M9", 73.980, 78.000],
-  ["M9", 73.980, 81.000],
-  ["M9", 181.980, 69.000],
-  ["M9", 181.980, 72.000],
-  ["M9", 181.980, 75.000],
-  ["M9", 181.980, 78.000],
-  ["M9", 181.980, 81.000],
-  ["M9", 171.180, 69.000],
-  ["M9", 171.180, 72.000],
-  ["M9", 171.180, 75.000],
-  ["M9", 171.180, 78.000],
-  ["M9", 171.180, 81.000],
-  ["M9", 279.180, 69.000],
-  ["M9", 279.180, 72.000],
-  ["M9", 279.180, 75.000],
-  ["M9", 279.180, 78.000],
-  ["M9", 279.180, 81.000],
-  ["M9", 268.380, 69.000],
-  ["M9", 268.380, 72.000],
-  ["M9", 268.380, 75.000],
-  ["M9", 268.380, 78.000],
-  ["M9", 268.380, 81.000],
-  ["M9", 30.780, 119.000],
-  ["M9", 30.780, 122.000],
-  ["M9", 30.780, 125.000],
-  ["M9", 30.780, 128.000],
-  ["M9", 30.780, 131.000],
-  ["M9", 19.980, 119.000],
-  ["M9", 19.980, 122.000],
-  ["M9", 19.980, 125.000],
-  ["M9", 19.980, 128.000],
-  ["M9", 19.980, 131.000],
-  ["M9", 127.980, 119.000],
-  ["M9", 127.980, 122.000],
-  ["M9", 127.980, 125.000],
-  ["M9", 127.980, 128.000],
-  ["M9", 127.980, 131.000],
-  ["M9", 117.180, 119.000],
-  ["M9", 117.180, 122.000],
-  ["M9", 117.180, 125.000],
-  ["M9", 117.180, 128.000],
-  ["M9", 117.180, 131.000],
-  ["M9", 225.180, 119.000],
-  ["M9", 225.180, 122.000],
-  ["M9", 225.180, 125.000],
-  ["M9", 225.180, 128.000],
-  ["M9", 225.180, 131.000],
-  ["M9", 322.380, 119.000],
-  ["M9", 322.380, 122.000],
-  ["M9", 322.380, 125.000],
-  ["M9", 322.380, 128.000],
-  ["M9", 322.380, 131.000],
-  ["M9", 73.980, 169.000],
-  ["M9", 73.980, 172.000],
-  ["M9", 73.980, 175.000],
-  ["M9", 73.980, 178.000],
-  ["M9", 73.980, 181.000],
-  ["M9", 181.980, 169.000],
-  ["M9", 181.980, 172.000],
-  ["M9", 181.980, 175.000],
-  ["M9", 181.980, 178.000],
-  ["M9", 181.980, 181.000],
-  ["M9", 171.180, 169.000],
-  ["M9", 171.180, 172.000],
-  ["M9", 171.180, 175.000],
-  ["M9", 171.180, 178.000],
-  ["M9", 171.180, 181.000],
-  ["M9", 279.180, 169.000],
-  ["M9", 279.180, 172.000],
-  ["M9", 279.180, 175.000],
-  ["M9", 279.180, 178.000],
-  ["M9", 279.180, 181.000],
-  ["M9", 268.380, 169.000],
-  ["M9", 268.380, 172.000],
-  ["M9", 268.380, 175.000],
-  ["M9", 268.380, 178.000],
-  ["M9", 268.380, 181.000],
-  ["M9", 30.780, 219.000],
-  ["M9", 30.780, 222.000],
-  ["M9", 30.780, 225.000],
-  ["M9", 30.780, 228.000],
-  ["M9", 30.780, 231.000],
-  ["M9", 19.980, 219.000],
-  ["M9", 19.980, 222.000],
-  ["M9", 19.980, 225.000],
-  ["M9", 19.980, 228.000],
-  ["M9", 19.980, 231.000],
-  ["M9", 127.980, 219.000],
-  ["M9", 127.980, 222.000],
-  ["M9", 127.980, 225.000],
-  ["M9", 127.980, 228.000],
-  ["M9", 127.980, 231.000],
-  ["M9", 117.180, 219.000],
-  ["M9", 117.180, 222.000],
-  ["M9", 117.180, 225.000],
-  ["M9", 117.180, 228.000],
-  ["M9", 117.180, 231.000],
-  ["M9", 225.180, 219.000],
-  ["M9", 225.180, 222.000],
-  ["M9", 225.180, 225.000],
-  ["M9", 225.180, 228.000],
-  ["M9", 225.180, 231.000],
-  ["M9", 322.380, 219.000],
-  ["M9", 322.380, 222.000],
-  ["M9", 322.380, 225.000],
-  ["M9", 322.380, 228.000],
-  ["M9", 322.380, 231.000],
-  ["M9", 73.980, 269.000],
-  ["M9", 73.980, 272.000],
-  ["M9", 73.980, 275.000],
-  ["M9", 73.980, 278.000],
-  ["M9", 73.980, 281.000],
-  ["M9", 181.980, 269.000],
-  ["M9", 181.980, 272.000],
-  ["M9", 181.980, 275.000],
-  ["M9", 181.980, 278.000],
-  ["M9", 181.980, 281.000],
-  ["M9", 171.180, 269.000],
-  ["M9", 171.180, 272.000],
-  ["M9", 171.180, 275.000],
-  ["M9", 171.180, 278.000],
-  ["M9", 171.180, 281.000],
-  ["M9", 279.180, 269.000],
-  ["M9", 279.180, 272.000],
-  ["M9", 279.180, 275.000],
-  ["M9", 279.180, 278.000],
-  ["M9", 279.180, 281.000],
-  ["M9", 268.380, 269.000],
-  ["M9", 268.380, 272.000],
-  ["M9", 268.380, 275.000],
-  ["M9", 268.380, 278.000],
-  ["M9", 268.380, 281.000],
-  ["M9", 30.780, 319.000],
-  ["M9", 30.780, 322.000],
-  ["M9", 30.780, 325.000],
-  ["M9", 30.780, 328.000],
-  ["M9", 30.780, 331.000],
-  ["M9", 19.980, 319.000],
-  ["M9", 19.980, 322.000],
-  ["M9", 19.980, 325.000],
-  ["M9", 19.980, 328.000],
-  ["M9", 19.980, 331.000],
-  ["M9", 127.980, 319.000],
-  ["M9", 127.980, 322.000],
-  ["M9", 127.980, 325.000],
-  ["M9", 127.980, 328.000],
-  ["M9", 127.980, 331.000],
-  ["M9", 117.180, 319.000],
-  ["M9", 117.180, 322.000],
-  ["M9", 117.180, 325.000],
-  ["M9", 117.180, 328.000],
-  ["M9", 117.180, 331.000],
-  ["M9", 225.180, 319.000],
-  ["M9", 225.180, 322.000],
-  ["M9", 225.180, 325.000],
-  ["M9", 225.180, 328.000],
-  ["M9", 225.180, 331.000],
-  ["M9", 322.380, 319.000],
-  ["M9", 322.380, 322.000],
-  ["M9", 322.380, 325.000],
-  ["M9", 322.380, 328.000],
-  ["M9", 322.380, 331.000]
+  ["M9", 32.130, 19.000],
+  ["M9", 32.130, 22.000],
+  ["M9", 32.130, 25.000],
+  ["M9", 32.130, 28.000],
+  ["M9", 32.130, 31.000],
+  ["M9", 26.730, 19.000],
+  ["M9", 26.730, 22.000],
+  ["M9", 26.730, 25.000],
+  ["M9", 26.730, 28.000],
+  ["M9", 26.730, 31.000],
+  ["M9", 21.330, 19.000],
+  ["M9", 21.330, 22.000],
+  ["M9", 21.330, 25.000],
+  ["M9", 21.330, 28.000],
+  ["M9", 21.330, 31.000],
+  ["M9", 129.330, 19.000],
+  ["M9", 129.330, 22.000],
+  ["M9", 129.330, 25.000],
+  ["M9", 129.330, 28.000],
+  ["M9", 129.330, 31.000],
+  ["M9", 123.930, 19.000],
+  ["M9", 123.930, 22.000],
+  ["M9", 123.930, 25.000],
+  ["M9", 123.930, 28.000],
+  ["M9", 123.930, 31.000],
+  ["M9", 118.530, 19.000],
+  ["M9", 118.530, 22.000],
+  ["M9", 118.530, 25.000],
+  ["M9", 118.530, 28.000],
+  ["M9", 118.530, 31.000],
+  ["M9", 231.930, 19.000],
+  ["M9", 231.930, 22.000],
+  ["M9", 231.930, 25.000],
+  ["M9", 231.930, 28.000],
+  ["M9", 231.930, 31.000],
+  ["M9", 226.530, 19.000],
+  ["M9", 226.530, 22.000],
+  ["M9", 226.530, 25.000],
+  ["M9", 226.530, 28.000],
+  ["M9", 226.530, 31.000],
+  ["M9", 221.130, 19.000],
+  ["M9", 221.130, 22.000],
+  ["M9", 221.130, 25.000],
+  ["M9", 221.130, 28.000],
+  ["M9", 221.130, 31.000],
+  ["M9", 329.130, 19.000],
+  ["M9", 329.130, 22.000],
+  ["M9", 329.130, 25.000],
+  ["M9", 329.130, 28.000],
+  ["M9", 329.130, 31.000],
+  ["M9", 323.730, 19.000],
+  ["M9", 323.730, 22.000],
+  ["M9", 323.730, 25.000],
+  ["M9", 323.730, 28.000],
+  ["M9", 323.730, 31.000],
+  ["M9", 318.330, 19.000],
+  ["M9", 318.330, 22.000],
+  ["M9", 318.330, 25.000],
+  ["M9", 318.330, 28.000],
+  ["M9", 318.330, 31.000],
+  ["M9", 80.730, 69.000],
+  ["M9", 80.730, 72.000],
+  ["M9", 80.730, 75.000],
+  ["M9", 80.730, 78.000],
+  ["M9", 80.730, 81.000],
+  ["M9", 75.330, 69.000],
+  ["M9", 75.330, 72.000],
+  ["M9", 75.330, 75.000],
+  ["M9", 75.330, 78.000],
+  ["M9", 75.330, 81.000],
+  ["M9", 69.930, 69.000],
+  ["M9", 69.930, 72.000],
+  ["M9", 69.930, 75.000],
+  ["M9", 69.930, 78.000],
+  ["M9", 69.930, 81.000],
+  ["M9", 177.930, 69.000],
+  ["M9", 177.930, 72.000],
+  ["M9", 177.930, 75.000],
+  ["M9", 177.930, 78.000],
+  ["M9", 177.930, 81.000],
+  ["M9", 172.530, 69.000],
+  ["M9", 172.530, 72.000],
+  ["M9", 172.530, 75.000],
+  ["M9", 172.530, 78.000],
+  ["M9", 172.530, 81.000],
+  ["M9", 167.130, 69.000],
+  ["M9", 167.130, 72.000],
+  ["M9", 167.130, 75.000],
+  ["M9", 167.130, 78.000],
+  ["M9", 167.130, 81.000],
+  ["M9", 280.530, 69.000],
+  ["M9", 280.530, 72.000],
+  ["M9", 280.530, 75.000],
+  ["M9", 280.530, 78.000],
+  ["M9", 280.530, 81.000],
+  ["M9", 275.130, 69.000],
+  ["M9", 275.130, 72.000],
+  ["M9", 275.130, 75.000],
+  ["M9", 275.130, 78.000],
+  ["M9", 275.130, 81.000],
+  ["M9", 269.730, 69.000],
+  ["M9", 269.730, 72.000],
+  ["M9", 269.730, 75.000],
+  ["M9", 269.730, 78.000],
+  ["M9", 269.730, 81.000],
+  ["M9", 32.130, 119.000],
+  ["M9", 32.130, 122.000],
+  ["M9", 32.130, 125.000],
+  ["M9", 32.130, 128.000],
+  ["M9", 32.130, 131.000],
+  ["M9", 26.730, 119.000],
+  ["M9", 26.730, 122.000],
+  ["M9", 26.730, 125.000],
+  ["M9", 26.730, 128.000],
+  ["M9", 26.730, 131.000],
+  ["M9", 21.330, 119.000],
+  ["M9", 21.330, 122.000],
+  ["M9", 21.330, 125.000],
+  ["M9", 21.330, 128.000],
+  ["M9", 21.330, 131.000],
+  ["M9", 129.330, 119.000],
+  ["M9", 129.330, 122.000],
+  ["M9", 129.330, 125.000],
+  ["M9", 129.330, 128.000],
+  ["M9", 129.330, 131.000],
+  ["M9", 123.930, 119.000],
+  ["M9", 123.930, 122.000],
+  ["M9", 123.930, 125.000],
+  ["M9", 123.930, 128.000],
+  ["M9", 123.930, 131.000],
+  ["M9", 118.530, 119.000],
+  ["M9", 118.530, 122.000],
+  ["M9", 118.530, 125.000],
+  ["M9", 118.530, 128.000],
+  ["M9", 118.530, 131.000],
+  ["M9", 231.930, 119.000],
+  ["M9", 231.930, 122.000],
+  ["M9", 231.930, 125.000],
+  ["M9", 231.930, 128.000],
+  ["M9", 231.930, 131.000],
+  ["M9", 226.530, 119.000],
+  ["M9", 226.530, 122.000],
+  ["M9", 226.530, 125.000],
+  ["M9", 226.530, 128.000],
+  ["M9", 226.530, 131.000],
+  ["M9", 221.130, 119.000],
+  ["M9", 221.130, 122.000],
+  ["M9", 221.130, 125.000],
+  ["M9", 221.130, 128.000],
+  ["M9", 221.130, 131.000],
+  ["M9", 329.130, 119.000],
+  ["M9", 329.130, 122.000],
+  ["M9", 329.130, 125.000],
+  ["M9", 329.130, 128.000],
+  ["M9", 329.130, 131.000],
+  ["M9", 323.730, 119.000],
+  ["M9", 323.730, 122.000],
+  ["M9", 323.730, 125.000],
+  ["M9", 323.730, 128.000],
+  ["M9", 323.730, 131.000],
+  ["M9", 318.330, 119.000],
+  ["M9", 318.330, 122.000],
+  ["M9", 318.330, 125.000],
+  ["M9", 318.330, 128.000],
+  ["M9", 318.330, 131.000],
+  ["M9", 80.730, 169.000],
+  ["M9", 80.730, 172.000],
+  ["M9", 80.730, 175.000],
+  ["M9", 80.730, 178.000],
+  ["M9", 80.730, 181.000],
+  ["M9", 75.330, 169.000],
+  ["M9", 75.330, 172.000],
+  ["M9", 75.330, 175.000],
+  ["M9", 75.330, 178.000],
+  ["M9", 75.330, 181.000],
+  ["M9", 69.930, 169.000],
+  ["M9", 69.930, 172.000],
+  ["M9", 69.930, 175.000],
+  ["M9", 69.930, 178.000],
+  ["M9", 69.930, 181.000],
+  ["M9", 177.930, 169.000],
+  ["M9", 177.930, 172.000],
+  ["M9", 177.930, 175.000],
+  ["M9", 177.930, 178.000],
+  ["M9", 177.930, 181.000],
+  ["M9", 172.530, 169.000],
+  ["M9", 172.530, 172.000],
+  ["M9", 172.530, 175.000],
+  ["M9", 172.530, 178.000],
+  ["M9", 172.530, 181.000],
+  ["M9", 167.130, 169.000],
+  ["M9", 167.130, 172.000],
+  ["M9", 167.130, 175.000],
+  ["M9", 167.130, 178.000],
+  ["M9", 167.130, 181.000],
+  ["M9", 280.530, 169.000],
+  ["M9", 280.530, 172.000],
+  ["M9", 280.530, 175.000],
+  ["M9", 280.530, 178.000],
+  ["M9", 280.530, 181.000],
+  ["M9", 275.130, 169.000],
+  ["M9", 275.130, 172.000],
+  ["M9", 275.130, 175.000],
+  ["M9", 275.130, 178.000],
+  ["M9", 275.130, 181.000],
+  ["M9", 269.730, 169.000],
+  ["M9", 269.730, 172.000],
+  ["M9", 269.730, 175.000],
+  ["M9", 269.730, 178.000],
+  ["M9", 269.730, 181.000],
+  ["M9", 32.130, 219.000],
+  ["M9", 32.130, 222.000],
+  ["M9", 32.130, 225.000],
+  ["M9", 32.130, 228.000],
+  ["M9", 32.130, 231.000],
+  ["M9", 26.730, 219.000],
+  ["M9", 26.730, 222.000],
+  ["M9", 26.730, 225.000],
+  ["M9", 26.730, 228.000],
+  ["M9", 26.730, 231.000],
+  ["M9", 21.330, 219.000],
+  ["M9", 21.330, 222.000],
+  ["M9", 21.330, 225.000],
+  ["M9", 21.330, 228.000],
+  ["M9", 21.330, 231.000],
+  ["M9", 129.330, 219.000],
+  ["M9", 129.330, 222.000],
+  ["M9", 129.330, 225.000],
+  ["M9", 129.330, 228.000],
+  ["M9", 129.330, 231.000],
+  ["M9", 123.930, 219.000],
+  ["M9", 123.930, 222.000],
+  ["M9", 123.930, 225.000],
+  ["M9", 123.930, 228.000],
+  ["M9", 123.930, 231.000],
+  ["M9", 118.530, 219.000],
+  ["M9", 118.530, 222.000],
+  ["M9", 118.530, 225.000],
+  ["M9", 118.530, 228.000],
+  ["M9", 118.530, 231.000],
+  ["M9", 231.930, 219.000],
+  ["M9", 231.930, 222.000],
+  ["M9", 231.930, 225.000],
+  ["M9", 231.930, 228.000],
+  ["M9", 231.930, 231.000],
+  ["M9", 226.530, 219.000],
+  ["M9", 226.530, 222.000],
+  ["M9", 226.530, 225.000],
+  ["M9", 226.530, 228.000],
+  ["M9", 226.530, 231.000],
+  ["M9", 221.130, 219.000],
+  ["M9", 221.130, 222.000],
+  ["M9", 221.130, 225.000],
+  ["M9", 221.130, 228.000],
+  ["M9", 221.130, 231.000],
+  ["M9", 329.130, 219.000],
+  ["M9", 329.130, 222.000],
+  ["M9", 329.130, 225.000],
+  ["M9", 329.130, 228.000],
+  ["M9", 329.130, 231.000],
+  ["M9", 323.730, 219.000],
+  ["M9", 323.730, 222.000],
+  ["M9", 323.730, 225.000],
+  ["M9", 323.730, 228.000],
+  ["M9", 323.730, 231.000],
+  ["M9", 318.330, 219.000],
+  ["M9", 318.330, 222.000],
+  ["M9", 318.330, 225.000],
+  ["M9", 318.330, 228.000],
+  ["M9", 318.330, 231.000],
+  ["M9", 80.730, 269.000],
+  ["M9", 80.730, 272.000],
+  ["M9", 80.730, 275.000],
+  ["M9", 80.730, 278.000],
+  ["M9", 80.730, 281.000],
+  ["M9", 75.330, 269.000],
+  ["M9", 75.330, 272.000],
+  ["M9", 75.330, 275.000],
+  ["M9", 75.330, 278.000],
+  ["M9", 75.330, 281.000],
+  ["M9", 69.930, 269.000],
+  ["M9", 69.930, 272.000],
+  ["M9", 69.930, 275.000],
+  ["M9", 69.930, 278.000],
+  ["M9", 69.930, 281.000],
+  ["M9", 177.930, 269.000],
+  ["M9", 177.930, 272.000],
+  ["M9", 177.930, 275.000],
+  ["M9", 177.930, 278.000],
+  ["M9", 177.930, 281.000],
+  ["M9", 172.530, 269.000],
+  ["M9", 172.530, 272.000],
+  ["M9", 172.530, 275.000],
+  ["M9", 172.530, 278.000],
+  ["M9", 172.530, 281.000],
+  ["M9", 167.130, 269.000],
+  ["M9", 167.130, 272.000],
+  ["M9", 167.130, 275.000],
+  ["M9", 167.130, 278.000],
+  ["M9", 167.130, 281.000],
+  ["M9", 280.530, 269.000],
+  ["M9", 280.530, 272.000],
+  ["M9", 280.530, 275.000],
+  ["M9", 280.530, 278.000],
+  ["M9", 280.530, 281.000],
+  ["M9", 275.130, 269.000],
+  ["M9", 275.130, 272.000],
+  ["M9", 275.130, 275.000],
+  ["M9", 275.130, 278.000],
+  ["M9", 275.130, 281.000],
+  ["M9", 269.730, 269.000],
+  ["M9", 269.730, 272.000],
+  ["M9", 269.730, 275.000],
+  ["M9", 269.730, 278.000],
+  ["M9", 269.730, 281.000],
+  ["M9", 32.130, 319.000],
+  ["M9", 32.130, 322.000],
+  ["M9", 32.130, 325.000],
+  ["M9", 32.130, 328.000],
+  ["M9", 32.130, 331.000],
+  ["M9", 26.730, 319.000],
+  ["M9", 26.730, 322.000],
+  ["M9", 26.730, 325.000],
+  ["M9", 26.730, 328.000],
+  ["M9", 26.730, 331.000],
+  ["M9", 21.330, 319.000],
+  ["M9", 21.330, 322.000],
+  ["M9", 21.330, 325.000],
+  ["M9", 21.330, 328.000],
+  ["M9", 21.330, 331.000],
+  ["M9", 129.330, 319.000],
+  ["M9", 129.330, 322.000],
+  ["M9", 129.330, 325.000],
+  ["M9", 129.330, 328.000],
+  ["M9", 129.330, 331.000],
+  ["M9", 123.930, 319.000],
+  ["M9", 123.930, 322.000],
+  ["M9", 123.930, 325.000],
+  ["M9", 123.930, 328.000],
+  ["M9", 123.930, 331.000],
+  ["M9", 118.530, 319.000],
+  ["M9", 118.530, 322.000],
+  ["M9", 118.530, 325.000],
+  ["M9", 118.530, 328.000],
+  ["M9", 118.530, 331.000],
+  ["M9", 231.930, 319.000],
+  ["M9", 231.930, 322.000],
+  ["M9", 231.930, 325.000],
+  ["M9", 231.930, 328.000],
+  ["M9", 231.930, 331.000],
+  ["M9", 226.530, 319.000],
+  ["M9", 226.530, 322.000],
+  ["M9", 226.530, 325.000],
+  ["M9", 226.530, 328.000],
+  ["M9", 226.530, 331.000],
+  ["M9", 221.130, 319.000],
+  ["M9", 221.130, 322.000],
+  ["M9", 221.130, 325.000],
+  ["M9", 221.130, 328.000],
+  ["M9", 221.130, 331.000],
+  ["M9", 329.130, 319.000],
+  ["M9", 329.130, 322.000],
+  ["M9", 329.130, 325.000],
+  ["M9", 329.130, 328.000],
+  ["M9", 329.130, 331.000],
+  ["M9", 323.730, 319.000],
+  ["M9", 323.730, 322.000],
+  ["M9", 323.730, 325.000],
+  ["M9", 323.730, 328.000],
+  ["M9", 323.730, 331.000],
+  ["M9", 318.330, 319.000],
+  ["M9", 318.330, 322.000],
+  ["M9", 318.330, 325.000],
+  ["M9", 318.330, 328.000],
+  ["M9", 318.330, 331.000]
 ]
 sources.VSS = [
-  ["M9", 79.380, 19.000],
-  ["M9", 79.380, 22.000],
-  ["M9", 79.380, 25.000],
-  ["M9", 79.380, 28.000],
-  ["M9", 79.380, 31.000],
-  ["M9", 68.580, 19.000],
-  ["M9", 68.580, 22.000],
-  ["M9", 68.580, 25.000],
-  ["M9", 68.580, 28.000],
-  ["M9", 68.580, 31.000],
-  ["M9", 176.580, 19.000],
-  ["M9", 176.580, 22.000],
-  ["M9", 176.580, 25.000],
-  ["M9", 176.580, 28.000],
-  ["M9", 176.580, 31.000],
-  ["M9", 273.780, 19.000],
-  ["M9", 273.780, 22.000],
-  ["M9", 273.780, 25.000],
-  ["M9", 273.780, 28.000],
-  ["M9", 273.780, 31.000],
-  ["M9", 25.380, 69.000],
-  ["M9", 25.380, 72.000],
-  ["M9", 25.380, 75.000],
-  ["M9", 25.380, 78.000],
-  ["M9", 25.380, 81.000],
-  ["M9", 122.580, 69.000],
-  ["M9", 122.580, 72.000],
-  ["M9", 122.580, 75.000],
-  ["M9", 122.580, 78.000],
-  ["M9", 122.580, 81.000],
-  ["M9", 230.580, 69.000],
-  ["M9", 230.580, 72.000],
-  ["M9", 230.580, 75.000],
-  ["M9", 230.580, 78.000],
-  ["M9", 230.580, 81.000],
-  ["M9", 219.780, 69.000],
-  ["M9", 219.780, 72.000],
-  ["M9", 219.780, 75.000],
-  ["M9", 219.780, 78.000],
-  ["M9", 219.780, 81.000],
-  ["M9", 327.780, 69.000],
-  ["M9", 327.780, 72.000],
-  ["M9", 327.780, 75.000],
-  ["M9", 327.780, 78.000],
-  ["M9", 327.780, 81.000],
-  ["M9", 79.380, 119.000],
-  ["M9", 79.380, 122.000],
-  ["M9", 79.380, 125.000],
-  ["M9", 79.380, 128.000],
-  ["M9", 79.380, 131.000],
-  ["M9", 68.580, 119.000],
-  ["M9", 68.580, 122.000],
-  ["M9", 68.580, 125.000],
-  ["M9", 68.580, 128.000],
-  ["M9", 68.580, 131.000],
-  ["M9", 176.580, 119.000],
-  ["M9", 176.580, 122.000],
-  ["M9", 176.580, 125.000],
-  ["M9", 176.580, 128.000],
-  ["M9", 176.580, 131.000],
-  ["M9", 273.780, 119.000],
-  ["M9", 273.780, 122.000],
-  ["M9", 273.780, 125.000],
-  ["M9", 273.780, 128.000],
-  ["M9", 273.780, 131.000],
-  ["M9", 25.380, 169.000],
-  ["M9", 25.380, 172.000],
-  ["M9", 25.380, 175.000],
-  ["M9", 25.380, 178.000],
-  ["M9", 25.380, 181.000],
-  ["M9", 122.580, 169.000],
-  ["M9", 122.580, 172.000],
-  ["M9", 122.580, 175.000],
-  ["M9", 122.580, 178.000],
-  ["M9", 122.580, 181.000],
-  ["M9", 230.580, 169.000],
-  ["M9", 230.580, 172.000],
-  ["M9", 230.580, 175.000],
-  ["M9", 230.580, 178.000],
-  ["M9", 230.580, 181.000],
-  ["M9", 219.780, 169.000],
-  ["M9", 219.780, 172.000],
-  ["M9", 219.780, 175.000],
-  ["M9", 219.780, 178.000],
-  ["M9", 219.780, 181.000],
-  ["M9", 327.780, 169.000],
-  ["M9", 327.780, 172.000],
-  ["M9", 327.780, 175.000],
-  ["M9", 327.780, 178.000],
-  ["M9", 327.780, 181.000],
-  ["M9", 79.380, 219.000],
-  ["M9", 79.380, 222.000],
-  ["M9", 79.380, 225.000],
-  ["M9", 79.380, 228.000],
-  ["M9", 79.380, 231.000],
-  ["M9", 68.580, 219.000],
-  ["M9", 68.580, 222.000],
-  ["M9", 68.580, 225.000],
-  ["M9", 68.580, 228.000],
-  ["M9", 68.580, 231.000],
-  ["M9", 176.580, 219.000],
-  ["M9", 176.580, 222.000],
-  ["M9", 176.580, 225.000],
-  ["M9", 176.580, 228.000],
-  ["M9", 176.580, 231.000],
-  ["M9", 273.780, 219.000],
-  ["M9", 273.780, 222.000],
-  ["M9", 273.780, 225.000],
-  ["M9", 273.780, 228.000],
-  ["M9", 273.780, 231.000],
-  ["M9", 25.380, 269.000],
-  ["M9", 25.380, 272.000],
-  ["M9", 25.380, 275.000],
-  ["M9", 25.380, 278.000],
-  ["M9", 25.380, 281.000],
-  ["M9", 122.580, 269.000],
-  ["M9", 122.580, 272.000],
-  ["M9", 122.580, 275.000],
-  ["M9", 122.580, 278.000],
-  ["M9", 122.580, 281.000],
-  ["M9", 230.580, 269.000],
-  ["M9", 230.580, 272.000],
-  ["M9", 230.580, 275.000],
-  ["M9", 230.580, 278.000],
-  ["M9", 230.580, 281.000],
-  ["M9", 219.780, 269.000],
-  ["M9", 219.780, 272.000],
-  ["M9", 219.780, 275.000],
-  ["M9", 219.780, 278.000],
-  ["M9", 219.780, 281.000],
-  ["M9", 327.780, 269.000],
-  ["M9", 327.780, 272.000],
-  ["M9", 327.780, 275.000],
-  ["M9", 327.780, 278.000],
-  ["M9", 327.780, 281.000],
-  ["M9", 79.380, 319.000],
-  ["M9", 79.380, 322.000],
-  ["M9", 79.380, 325.000],
-  ["M9", 79.380, 328.000],
-  ["M9", 79.380, 331.000],
-  ["M9", 68.580, 319.000],
-  ["M9", 68.580, 322.000],
-  ["M9", 68.580, 325.000],
-  ["M9", 68.580, 328.000],
-  ["M9", 68.580, 331.000],
-  ["M9", 176.580, 319.000],
-  ["M9", 176.580, 322.000],
-  ["M9", 176.580, 325.000],
-  ["M9", 176.580, 328.000],
-  ["M9", 176.580, 331.000],
-  ["M9", 273.780, 319.000],
-  ["M9", 273.780, 322.000],
-  ["M9", 273.780, 325.000],
-  ["M9", 273.780, 328.000],
-  ["M9", 273.780, 331.000]
+  ["M9", 78.030, 19.000],
+  ["M9", 78.030, 22.000],
+  ["M9", 78.030, 25.000],
+  ["M9", 78.030, 28.000],
+  ["M9", 78.030, 31.000],
+  ["M9", 72.630, 19.000],
+  ["M9", 72.630, 22.000],
+  ["M9", 72.630, 25.000],
+  ["M9", 72.630, 28.000],
+  ["M9", 72.630, 31.000],
+  ["M9", 67.230, 19.000],
+  ["M9", 67.230, 22.000],
+  ["M9", 67.230, 25.000],
+  ["M9", 67.230, 28.000],
+  ["M9", 67.230, 31.000],
+  ["M9", 180.630, 19.000],
+  ["M9", 180.630, 22.000],
+  ["M9", 180.630, 25.000],
+  ["M9", 180.630, 28.000],
+  ["M9", 180.630, 31.000],
+  ["M9", 175.230, 19.000],
+  ["M9", 175.230, 22.000],
+  ["M9", 175.230, 25.000],
+  ["M9", 175.230, 28.000],
+  ["M9", 175.230, 31.000],
+  ["M9", 169.830, 19.000],
+  ["M9", 169.830, 22.000],
+  ["M9", 169.830, 25.000],
+  ["M9", 169.830, 28.000],
+  ["M9", 169.830, 31.000],
+  ["M9", 277.830, 19.000],
+  ["M9", 277.830, 22.000],
+  ["M9", 277.830, 25.000],
+  ["M9", 277.830, 28.000],
+  ["M9", 277.830, 31.000],
+  ["M9", 272.430, 19.000],
+  ["M9", 272.430, 22.000],
+  ["M9", 272.430, 25.000],
+  ["M9", 272.430, 28.000],
+  ["M9", 272.430, 31.000],
+  ["M9", 267.030, 19.000],
+  ["M9", 267.030, 22.000],
+  ["M9", 267.030, 25.000],
+  ["M9", 267.030, 28.000],
+  ["M9", 267.030, 31.000],
+  ["M9", 29.430, 69.000],
+  ["M9", 29.430, 72.000],
+  ["M9", 29.430, 75.000],
+  ["M9", 29.430, 78.000],
+  ["M9", 29.430, 81.000],
+  ["M9", 24.030, 69.000],
+  ["M9", 24.030, 72.000],
+  ["M9", 24.030, 75.000],
+  ["M9", 24.030, 78.000],
+  ["M9", 24.030, 81.000],
+  ["M9", 18.630, 69.000],
+  ["M9", 18.630, 72.000],
+  ["M9", 18.630, 75.000],
+  ["M9", 18.630, 78.000],
+  ["M9", 18.630, 81.000],
+  ["M9", 132.030, 69.000],
+  ["M9", 132.030, 72.000],
+  ["M9", 132.030, 75.000],
+  ["M9", 132.030, 78.000],
+  ["M9", 132.030, 81.000],
+  ["M9", 126.630, 69.000],
+  ["M9", 126.630, 72.000],
+  ["M9", 126.630, 75.000],
+  ["M9", 126.630, 78.000],
+  ["M9", 126.630, 81.000],
+  ["M9", 121.230, 69.000],
+  ["M9", 121.230, 72.000],
+  ["M9", 121.230, 75.000],
+  ["M9", 121.230, 78.000],
+  ["M9", 121.230, 81.000],
+  ["M9", 229.230, 69.000],
+  ["M9", 229.230, 72.000],
+  ["M9", 229.230, 75.000],
+  ["M9", 229.230, 78.000],
+  ["M9", 229.230, 81.000],
+  ["M9", 223.830, 69.000],
+  ["M9", 223.830, 72.000],
+  ["M9", 223.830, 75.000],
+  ["M9", 223.830, 78.000],
+  ["M9", 223.830, 81.000],
+  ["M9", 218.430, 69.000],
+  ["M9", 218.430, 72.000],
+  ["M9", 218.430, 75.000],
+  ["M9", 218.430, 78.000],
+  ["M9", 218.430, 81.000],
+  ["M9", 331.830, 69.000],
+  ["M9", 331.830, 72.000],
+  ["M9", 331.830, 75.000],
+  ["M9", 331.830, 78.000],
+  ["M9", 331.830, 81.000],
+  ["M9", 326.430, 69.000],
+  ["M9", 326.430, 72.000],
+  ["M9", 326.430, 75.000],
+  ["M9", 326.430, 78.000],
+  ["M9", 326.430, 81.000],
+  ["M9", 321.030, 69.000],
+  ["M9", 321.030, 72.000],
+  ["M9", 321.030, 75.000],
+  ["M9", 321.030, 78.000],
+  ["M9", 321.030, 81.000],
+  ["M9", 78.030, 119.000],
+  ["M9", 78.030, 122.000],
+  ["M9", 78.030, 125.000],
+  ["M9", 78.030, 128.000],
+  ["M9", 78.030, 131.000],
+  ["M9", 72.630, 119.000],
+  ["M9", 72.630, 122.000],
+  ["M9", 72.630, 125.000],
+  ["M9", 72.630, 128.000],
+  ["M9", 72.630, 131.000],
+  ["M9", 67.230, 119.000],
+  ["M9", 67.230, 122.000],
+  ["M9", 67.230, 125.000],
+  ["M9", 67.230, 128.000],
+  ["M9", 67.230, 131.000],
+  ["M9", 180.630, 119.000],
+  ["M9", 180.630, 122.000],
+  ["M9", 180.630, 125.000],
+  ["M9", 180.630, 128.000],
+  ["M9", 180.630, 131.000],
+  ["M9", 175.230, 119.000],
+  ["M9", 175.230, 122.000],
+  ["M9", 175.230, 125.000],
+  ["M9", 175.230, 128.000],
+  ["M9", 175.230, 131.000],
+  ["M9", 169.830, 119.000],
+  ["M9", 169.830, 122.000],
+  ["M9", 169.830, 125.000],
+  ["M9", 169.830, 128.000],
+  ["M9", 169.830, 131.000],
+  ["M9", 277.830, 119.000],
+  ["M9", 277.830, 122.000],
+  ["M9", 277.830, 125.000],
+  ["M9", 277.830, 128.000],
+  ["M9", 277.830, 131.000],
+  ["M9", 272.430, 119.000],
+  ["M9", 272.430, 122.000],
+  ["M9", 272.430, 125.000],
+  ["M9", 272.430, 128.000],
+  ["M9", 272.430, 131.000],
+  ["M9", 267.030, 119.000],
+  ["M9", 267.030, 122.000],
+  ["M9", 267.030, 125.000],
+  ["M9", 267.030, 128.000],
+  ["M9", 267.030, 131.000],
+  ["M9", 29.430, 169.000],
+  ["M9", 29.430, 172.000],
+  ["M9", 29.430, 175.000],
+  ["M9", 29.430, 178.000],
+  ["M9", 29.430, 181.000],
+  ["M9", 24.030, 169.000],
+  ["M9", 24.030, 172.000],
+  ["M9", 24.030, 175.000],
+  ["M9", 24.030, 178.000],
+  ["M9", 24.030, 181.000],
+  ["M9", 18.630, 169.000],
+  ["M9", 18.630, 172.000],
+  ["M9", 18.630, 175.000],
+  ["M9", 18.630, 178.000],
+  ["M9", 18.630, 181.000],
+  ["M9", 132.030, 169.000],
+  ["M9", 132.030, 172.000],
+  ["M9", 132.030, 175.000],
+  ["M9", 132.030, 178.000],
+  ["M9", 132.030, 181.000],
+  ["M9", 126.630, 169.000],
+  ["M9", 126.630, 172.000],
+  ["M9", 126.630, 175.000],
+  ["M9", 126.630, 178.000],
+  ["M9", 126.630, 181.000],
+  ["M9", 121.230, 169.000],
+  ["M9", 121.230, 172.000],
+  ["M9", 121.230, 175.000],
+  ["M9", 121.230, 178.000],
+  ["M9", 121.230, 181.000],
+  ["M9", 229.230, 169.000],
+  ["M9", 229.230, 172.000],
+  ["M9", 229.230, 175.000],
+  ["M9", 229.230, 178.000],
+  ["M9", 229.230, 181.000],
+  ["M9", 223.830, 169.000],
+  ["M9", 223.830, 172.000],
+  ["M9", 223.830, 175.000],
+  ["M9", 223.830, 178.000],
+  ["M9", 223.830, 181.000],
+  ["M9", 218.430, 169.000],
+  ["M9", 218.430, 172.000],
+  ["M9", 218.430, 175.000],
+  ["M9", 218.430, 178.000],
+  ["M9", 218.430, 181.000],
+  ["M9", 331.830, 169.000],
+  ["M9", 331.830, 172.000],
+  ["M9", 331.830, 175.000],
+  ["M9", 331.830, 178.000],
+  ["M9", 331.830, 181.000],
+  ["M9", 326.430, 169.000],
+  ["M9", 326.430, 172.000],
+  ["M9", 326.430, 175.000],
+  ["M9", 326.430, 178.000],
+  ["M9", 326.430, 181.000],
+  ["M9", 321.030, 169.000],
+  ["M9", 321.030, 172.000],
+  ["M9", 321.030, 175.000],
+  ["M9", 321.030, 178.000],
+  ["M9", 321.030, 181.000],
+  ["M9", 78.030, 219.000],
+  ["M9", 78.030, 222.000],
+  ["M9", 78.030, 225.000],
+  ["M9", 78.030, 228.000],
+  ["M9", 78.030, 231.000],
+  ["M9", 72.630, 219.000],
+  ["M9", 72.630, 222.000],
+  ["M9", 72.630, 225.000],
+  ["M9", 72.630, 228.000],
+  ["M9", 72.630, 231.000],
+  ["M9", 67.230, 219.000],
+  ["M9", 67.230, 222.000],
+  ["M9", 67.230, 225.000],
+  ["M9", 67.230, 228.000],
+  ["M9", 67.230, 231.000],
+  ["M9", 180.630, 219.000],
+  ["M9", 180.630, 222.000],
+  ["M9", 180.630, 225.000],
+  ["M9", 180.630, 228.000],
+  ["M9", 180.630, 231.000],
+  ["M9", 175.230, 219.000],
+  ["M9", 175.230, 222.000],
+  ["M9", 175.230, 225.000],
+  ["M9", 175.230, 228.000],
+  ["M9", 175.230, 231.000],
+  ["M9", 169.830, 219.000],
+  ["M9", 169.830, 222.000],
+  ["M9", 169.830, 225.000],
+  ["M9", 169.830, 228.000],
+  ["M9", 169.830, 231.000],
+  ["M9", 277.830, 219.000],
+  ["M9", 277.830, 222.000],
+  ["M9", 277.830, 225.000],
+  ["M9", 277.830, 228.000],
+  ["M9", 277.830, 231.000],
+  ["M9", 272.430, 219.000],
+  ["M9", 272.430, 222.000],
+  ["M9", 272.430, 225.000],
+  ["M9", 272.430, 228.000],
+  ["M9", 272.430, 231.000],
+  ["M9", 267.030, 219.000],
+  ["M9", 267.030, 222.000],
+  ["M9", 267.030, 225.000],
+  ["M9", 267.030, 228.000],
+  ["M9", 267.030, 231.000],
+  ["M9", 29.430, 269.000],
+  ["M9", 29.430, 272.000],
+  ["M9", 29.430, 275.000],
+  ["M9", 29.430, 278.000],
+  ["M9", 29.430, 281.000],
+  ["M9", 24.030, 269.000],
+  ["M9", 24.030, 272.000],
+  ["M9", 24.030, 275.000],
+  ["M9", 24.030, 278.000],
+  ["M9", 24.030, 281.000],
+  ["M9", 18.630, 269.000],
+  ["M9", 18.630, 272.000],
+  ["M9", 18.630, 275.000],
+  ["M9", 18.630, 278.000],
+  ["M9", 18.630, 281.000],
+  ["M9", 132.030, 269.000],
+  ["M9", 132.030, 272.000],
+  ["M9", 132.030, 275.000],
+  ["M9", 132.030, 278.000],
+  ["M9", 132.030, 281.000],
+  ["M9", 126.630, 269.000],
+  ["M9", 126.630, 272.000],
+  ["M9", 126.630, 275.000],
+  ["M9", 126.630, 278.000],
+  ["M9", 126.630, 281.000],
+  ["M9", 121.230, 269.000],
+  ["M9", 121.230, 272.000],
+  ["M9", 121.230, 275.000],
+  ["M9", 121.230, 278.000],
+  ["M9", 121.230, 281.000],
+  ["M9", 229.230, 269.000],
+  ["M9", 229.230, 272.000],
+  ["M9", 229.230, 275.000],
+  ["M9", 229.230, 278.000],
+  ["M9", 229.230, 281.000],
+  ["M9", 223.830, 269.000],
+  ["M9", 223.830, 272.000],
+  ["M9", 223.830, 275.000],
+  ["M9", 223.830, 278.000],
+  ["M9", 223.830, 281.000],
+  ["M9", 218.430, 269.000],
+  ["M9", 218.430, 272.000],
+  ["M9", 218.430, 275.000],
+  ["M9", 218.430, 278.000],
+  ["M9", 218.430, 281.000],
+  ["M9", 331.830, 269.000],
+  ["M9", 331.830, 272.000],
+  ["M9", 331.830, 275.000],
+  ["M9", 331.830, 278.000],
+  ["M9", 331.830, 281.000],
+  ["M9", 326.430, 269.000],
+  ["M9", 326.430, 272.000],
+  ["M9", 326.430, 275.000],
+  ["M9", 326.430, 278.000],
+  ["M9", 326.430, 281.000],
+  ["M9", 321.030, 269.000],
+  ["M9", 321.030, 272.000],
+  ["M9", 321.030, 275.000],
+  ["M9", 321.030, 278.000],
+  ["M9", 321.030, 281.000],
+  ["M9", 78.030, 319.000],
+  ["M9", 78.030, 322.000],
+  ["M9", 78.030, 325.000],
+  ["M9", 78.030, 328.000],
+  ["M9", 78.030, 331.000],
+  ["M9", 72.630, 319.000],
+  ["M9", 72.630, 322.000],
+  ["M9", 72.630, 325.000],
+  ["M9", 72.630, 328.000],
+  ["M9", 72.630, 331.000],
+  ["M9", 67.230, 319.000],
+  ["M9", 67.230, 322.000],
+  ["M9", 67.230, 325.000],
+  ["M9", 67.230, 328.000],
+  ["M9", 67.230, 331.000],
+  ["M9", 180.630, 319.000],
+  ["M9", 180.630, 322.000],
+  ["M9", 180.630, 325.000],
+  ["M9", 180.630, 328.000],
+  ["M9", 180.630, 331.000],
+  ["M9", 175.230, 319.000],
+  ["M9", 175.230, 322.000],
+  ["M9", 175.230, 325.000],
+  ["M9", 175.230, 328.000],
+  ["M9", 175.230, 331.000],
+  ["M9", 169.830, 319.000],
+  ["M9", 169.830, 322.000],
+  ["M9", 169.830, 325.000],
+  ["M9", 169.830, 328.000],
+  ["M9", 169.830, 331.000],
+  ["M9", 277.830, 319.000],
+  ["M9", 277.830, 322.000],
+  ["M9", 277.830, 325.000],
+  ["M9", 277.830, 328.000],
+  ["M9", 277.830, 331.000],
+  ["M9", 272.430, 319.000],
+  ["M9", 272.430, 322.000],
+  ["M9", 272.430, 325.000],
+  ["M9", 272.430, 328.000],
+  ["M9", 272.430, 331.000],
+  ["M9", 267.030, 319.000],
+  ["M9", 267.030, 322.000],
+  ["M9", 267.030, 325.000],
+  ["M9", 267.030, 328.000],
+  ["M9", 267.030, 331.000]
 ]
