@@ -211,8 +211,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # bist, resets and dma response buffer in its south end, the return ports in
 # the east strip. No other cell may enter a fence, so the arbiter and south
 # parts take the logic that feeds them along, and the dma buffer its read
-# multiplexer. The banks' return registers and the crossbar's merges stay
-# free, and follow the read data pins into the column channels.
+# multiplexer. The banks' return registers and the crossbar's merges get
+# their fences in the column channels at global placement, after the scan swap.
 proc fence {name box} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -44,9 +44,10 @@ set fence_output_cones {dma}
 set return_cells {u_return.g_bank[%d].}
 set return_reach 130.0
 # each column's merge with its banks' return registers fenced in the channel east of the
-# column, as far from the spine as the read data pins reach
+# column, within the read data pins' reach of the spine and 4 um inside the floorplan
+# check's 130 um, so that legalization does not carry a register beyond it
 set merge_cells {u_return.g_column[%d].u_merge}
-set merge_reach 124.0
+set merge_reach 120.0
 set merge_width 10.53
 
 set tap_cell TAPCELL_ASAP7_75t_R
