@@ -55,19 +55,58 @@ synchronizers and ``scan_en`` high shifts the 48 chains from ``scan_in`` to
 bank b) and 32 to 47 in the top. The chains through the banks invert, since
 the kit's scan flip-flop has an inverting output only.
 
+Port timing
+-----------
+
+Every port budget of the specification counts from the mean clock arrival at
+the block's registers, not from the clock pin. The mode constraints among
+the hand-off views name, for each budget, the register whose clock arrival
+lies nearest that mean at SS and FF (``-reference_pin``), so a timing run
+that reads them must time the block's clock tree as built. The block's
+minimum input delay is 0 on every port, and its minimum output delay 0.
+
+The top's clock tree has an insertion of about 0.5 ns at SS from ``clk`` to
+its registers, and each bank's clock pin is reached about 0.25 ns earlier,
+by the bank's own insertion delay, so that the registers on both sides of a
+crossing are clocked together. ``hclk`` reaches its registers in under
+0.1 ns.
+
 Power
 -----
 
 The block is fed from bumps on a 50 um grid over the whole block, VDD and
-VSS alternating, through an M7 to M9 mesh. The static IR drop budget is 3%
-at 1.25 times the power-virus power, shared as 0.75% in the banks and 2.25%
-in the top. The bank's figure of run 05 is an estimate, since the SRAM
-models carry no reliable power of their own.
+VSS alternating, each pad 16 um wide on the M9 straps of its rail. M8 and M9
+carry power only, as 2.0 um straps every 5.4 um for each rail, and M7 and
+the M6 pairs between the bus corridors reach the banks' M5 straps. The
+static IR drop budget is 3% at 1.25 times the power-virus power, shared as
+0.75% in the banks and 2.25% in the top. The specification's power grid
+section gives the currents and the measured drop. The SRAM models carry no
+reliable power of their own, so every drop figure rests on the specified
+access power of 2.2 mW and 1.3 mW a macro and is an estimate.
 
 Views
 -----
 
-``make views-bank`` writes the bank's LEF abstract and its Liberty views at
-SS, TT and FF, each from a session of its own. The top is not routed yet, so
-the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF and SDC) are
-not built yet.
+``make views`` writes each level's views into ``build/dmem_bank/views`` and
+``build/dmem/views``: the GDS, the LEF abstract, the gate-level netlist,
+SPEF and a Liberty view at SS, TT and FF (each corner in a session of its
+own), and the SDC of the func, bist and shift modes. The Liberty views are
+written against constraints with the clocks and the 5% derates only, so the
+surrounding design gives drivers, loads and port delays; the derates reach
+only the setup and hold arcs of a view, and the surrounding design must
+derate its clock-to-output arcs itself. ASAP7 has one set of extraction
+rules, so the three SPEF files of a level describe the same wires. The
+top's route leaves router violations that extraction refuses, so the top
+has no SPEF and no Liberty view yet, and ``make views`` fails there.
+
+Not checked
+-----------
+
+- The top is not signed off; its open items are in ``signoff/pending``.
+- Timing across the banks' boundaries with the top's wires (flat timing), since
+  the top cannot be extracted.
+- Timing of the SRAM models, which have a typical view only and carry a 10%
+  derate instead; every slack through them is an estimate.
+- Scan shift and BIST on the final netlists run without delays (zero-delay
+  simulation), so they check connectivity and function, not timing.
+- No antenna rule is checked, since the kit's technology file has none.

@@ -122,11 +122,12 @@ A bank's arbiter takes the first of the following that applies.
    carries no load, or a load to the head's bank). If an older queued write
    to its line exists (an entry of the bank's queue without the head's wait
    bit), the queue head drains instead, if it may. If its line is the line of
-   a partial store granted in the previous cycle, it waits. When neither the
-   replay head nor the queue head can be granted, this rule does not apply
-   and the bank goes to the next one.
-3. The DMA read, when it has waited 8 cycles or more, under the same rules as
-   the replay head.
+   a partial store granted in the previous cycle, this rule does not apply
+   and the bank goes to the next one, as it does when neither the replay
+   head nor the queue head can be granted.
+3. The DMA read, from its ninth cycle in the register (a read accepted at
+   edge a is arbitrated here from edge a+8), under the same rules as the
+   replay head.
 4. The first slot, in order 0, 1, 2, that targets the bank and may take it. A
    load may take it unless its line is the line of the previous cycle's
    partial store, matches a queued write of the bank or an earlier slot's
@@ -137,9 +138,12 @@ A bank's arbiter takes the first of the following that applies.
 5. The queue head, if it may drain: its wait mask is clear and its line is not
    the previous cycle's partial store's.
 6. The captured DMA write, under the rules of a store.
-7. The DMA read, under the rules of a load (it has no tag). In its first
-   cycle a store of the same packet or the DMA write to its line also holds
-   it back, since those are older.
+7. The DMA read, under the rules of a load (it has no tag). Only writes
+   accepted before it hold it back: an entry of the bank's queue to its line
+   without the read's wait bit, or in its first cycle a store of the same
+   packet or the DMA write to its line. A write accepted after it carries its
+   wait bit and waits for it instead. A store accepted in the cycle in which
+   the read is granted gets no wait bit for it.
 
 Loads that do not take their bank lose. A store that does not take its bank
 is queued, and so is a DMA write, in the cycle in which it is arbitrated.
@@ -315,10 +319,11 @@ the store data and byte enables are held at edge 3 and merged with the
 corrected line at edge 4, the merged line is encoded between 4 and 5 and
 written at edge 5 with the edge-2 line number held to then.
 
-A word that the partial store's read found uncorrectable is written with its
-check byte inverted (encoded check bits XOR 0xFF). That syndrome has even
-weight and is never a column of the code, so the word keeps decoding as
-uncorrectable.
+A word that the partial store's read found uncorrectable, and of which the
+store keeps at least one byte, is written with its check byte inverted
+(encoded check bits XOR 0xFF). That syndrome has even weight and is never a
+column of the code, so the word keeps decoding as uncorrectable. A word whose
+eight byte enables are all set is encoded afresh from the store's bytes.
 
 In BIST mode a write stores ``cmd_pattern`` in all 288 bits and a read
 compares all 288 raw bits with it. The first mismatch sets the sticky flag
@@ -413,17 +418,33 @@ synthesis of each level gave these counts (run 01).
 Level             Cells at synthesis      Registers  Plan
 ================  ======================  =========  ===========
 ``dmem_bank``     16,827                  3,740      18,000
-``dmem``          37,118 (banks aside)    9,821      16,000
+``dmem``          41,768 (banks aside)    10,941     42,000
 ================  ======================  =========  ===========
 
 The bank's queue data take 288 flip-flops an entry, 2,592 at nine entries.
-The top's count is set by the eight write-queue books (about 13,600 cells),
-the capture and store data registers of the west strip, and the return path
-(about 11,600 cells: eight edge-5 return registers of 266 bits, three port
-registers and four response entries). With the chained crossbar and the
-second copy of the edge-1 data registers (1,120 flip-flops) the top
-synthesizes to 41,768 cells with 10,941 registers (run 11). It is above the
-plan's ceiling of 32,000, which is an open item.
+The top was first planned at 16,000 cells, an estimate that left out the
+registers which the port budgets and the crossings call for: the edge-0
+capture and edge-1 store registers (with one copy of the store and DMA data
+for each bank row), the return registers beside each bank with the chained
+merges, and the write-queue books of eight banks. It is planned at about
+42,000 cells from its synthesis at RTL freeze (run 11). The size check of
+the sign-off admits 1.5 times the locked figure of 32,000 in logic cells.
+Each unit below was synthesized alone with the top's script (``make
+synth-units``); the rest of the top is the reset synchronizers and the port
+gating.
+
+====================  =========  =============================================
+Unit                  Cells      Contents
+====================  =========  =============================================
+``u_arbiter``         27,043     capture and edge-1 store registers, eight
+                                 bank arbiters, write-queue books, replay
+                                 queue, busy scoreboard
+``u_return``          12,755     edge-5 return registers, chained merges,
+                                 return port registers, DMA response buffer
+``u_regs``            1,397      AHB-Lite registers, ECC log, counters
+``u_ahb``             253        AHB-Lite slave and its side of the crossing
+``u_bist``            251        March C- controller
+====================  =========  =============================================
 
 Floorplan
 ---------
@@ -521,17 +542,84 @@ DMA pins on the sides, one DMA bus per row     3,153
 
 Timing-driven global placement buffered the buses into some 45,000
 repeaters, whose pins crowded the channels, so the top is placed by wire
-length and repaired afterwards. Fencing each column's merge in its channel
-raised the overflow to 58,000 tracks, because a merge's 2,000 wires then met
-in a fence 10 um wide, so the merges are placed freely.
+length and repaired afterwards.
 
-With reserves that leave the straps their tracks (0.1 on M2 to M5, 0.15 on
-M6 and M7) the routed top still overflowed its global routes by 30,323
-tracks, and the detailed router ended with 21,201 violations (run 12). The
-rest lies where the merges of the return chain meet at the spine, over column
-2 and in the channel between columns 1 and 2, where the south banks' read
-data rise to them. The return registers of banks 6 and 7 face the east strip,
-whose fence kept them out, and were placed up to 90 um west of their banks.
+Placed by wire length alone, each merge of the return chain follows the chain
+east towards the return ports: on the placement of run 12 the merges of
+columns 0 and 1 stood over the channel between columns 1 and 2 and drew four
+banks' return registers after them, so the read data of those banks ran along
+the spine, and the router ended with 21,201 violations there. Each merge is
+therefore fenced with its two banks' return registers in the channel east of
+its column, within 120 um of the banks' spine edges (run 14). Fencing a merge
+alone in a narrow box had raised the overflow (run 11); with its registers
+and the whole height of the read data pins, the router's count fell to 2,326
+(run 15). The chain's wires then cross the die as planned, 80 um from one
+merge's gate to the next, and these wires need repeaters, which repair before
+routing, going by estimates on M5, does not see (run 15).
+
+The reserves are 0.1 on M2 to M5 and 0.15 on M6 and M7. Without a reserve on
+M6 and M7 the global routes promised tracks that the straps' via arrays and
+the channels' pin access did not leave, and the router's count rose from
+pass to pass (run 14). The router's remaining violations lie where the west
+strip's buses enter the spine and the first column.
+
+Power grid and IR drop
+----------------------
+
+Each rail may drop 3% (18.9 mV at 0.63 V) at 1.25 times the power-virus
+power, shared as 0.75% (4.73 mV) inside a bank and 2.25% (14.18 mV) in the
+top from the bumps to the banks' terminals and to the top's own cells. The
+sign-off judges the same shares at 1x, against 0.6% and 1.8%.
+
+At 1.25x a bank draws 53.4 mA (26.9 mW, run 10) and the top's own cells 94 mA
+(47.4 mW, the top's 262.6 mW of run 13 less eight banks), 521 mA a rail in
+all. The 49 bumps on the 50 um grid, 25 VDD and 24 VSS, each carry about
+21 mA into the M9 straps under their 16 um pads.
+
+The flow's own analysis of the grid of run 12 (M6 pairs every 20.7 um, M7
+straps 0.544 um wide every 10.8 um, M8 and M9 straps 1.6 um wide every
+10.8 um) put the worst drop at a bank's terminal at 26.6 mV (VDD) and
+34.2 mV (VSS) at 1.25x, spent as follows, each part read by setting the
+layers above it and then that layer near zero resistance:
+
+=======================================  ==========  ==========
+Part                                     VDD (mV)    VSS (mV)
+=======================================  ==========  ==========
+bump contacts and M9 straps              10.2        18.4
+M8 straps                                4.5         3.5
+V7 and V8                                0.2         0.2
+M7 straps                                2.0         1.9
+V5 and V6                                0.6         0.6
+M6 straps                                2.5         2.6
+M5 straps of the bank                    6.6         6.9
+=======================================  ==========  ==========
+
+VSS drops more at M9 because its 24 pads meet fewer straps than the 25 VDD
+pads. The bank's M5 share lies at the ends of its straps fed from one side,
+since the last M6 strap crossed some 20 um short of a bank's edge. The grid
+follows from these shares:
+
+- M8 and M9 carry power only, so their straps are as wide as the layers
+  allow (2.0 um) and every 5.4 um for each rail, 2.5 times the metal of each
+  rail before. A 16 um pad then meets three straps of its rail, so the
+  contact and M9 parts fall by about the same factor.
+- The M6 pairs stand every 10.7 um, so that a bank's M5 strap between two of
+  them is fed at both ends 10 um apart, which divides the M5 part by about
+  four, and no strap end lies more than 5 um beyond the last crossing.
+- The M7 straps are 0.8 um wide, which M7's signal use (32% of its tracks)
+  leaves room for.
+
+The flow's analysis reads 1.7 to 2.6 times less than the sign-off on the same
+layouts, so it serves to rank grids and find hot spots, and only the
+sign-off's figure judges the budget. The hot-spot stage (``flow/ir_fix.tcl``)
+cuts each level into windows (10.8 um in the bank, 21.6 um at the top) and
+treats a window as hot when an instance in it drops more than 80% of the
+level's budget at 1.25x. There it may add stripes of the layer's strap width
+in the gaps between straps (M5 in the bank; M6 to M9 at the top, M9 kept off
+the pads), their vias at the grid's cut pitches, and move a clock buffer that
+has another within 1 um by 2 um; it adds, removes and resizes no cell. It
+routes the moved nets again, extracts, times each corner, and is not taken
+when a drop rises or a met check misses.
 
 Timing margins
 --------------
@@ -563,22 +651,42 @@ estimate.
 Clocking
 --------
 
-``clk`` enters at the south edge. In the bank the tree has 222 LVT buffers in
-eight levels for 3,745 sinks, with about 245 ps of insertion at SS (run 10). The bank's
-timing views carry that insertion as the clock pin's tree delay, and the top's
-tree builder balances each bank's clock pin that much earlier than the top's
-own registers, so that the registers on both sides of a crossing are clocked
-together. At the top, ``clk`` has 533 buffers in 15 levels (run 12). ``hclk``
-drives only the AHB slave and its synchronizers at the south end of the west
-strip, through four buffers. The slot inputs' minimum delay is taken from the
-mean clock arrival of the top's registers, and the capture registers behind their clock gates are
-clocked later than that mean, so repair pads their inputs for hold: the routed
-top carries about 17,000 hold buffers, most of them on those inputs and on
-the return registers beside the banks.
+``clk`` enters at the south edge. In the bank the tree has about 220 LVT
+buffers in eight levels for 3,745 sinks, with about 245 ps of insertion at
+SS. The bank's timing views carry that insertion as the clock pin's tree
+delay, and the top's tree builder balances each bank's clock pin that much
+earlier than the top's own registers, so that the registers on both sides of
+a crossing are clocked together. ``hclk`` drives only the AHB slave and its
+synchronizers at the south end of the west strip.
+
+Port budgets count from the register at the mean clock arrival, and a port's
+reference register and the register that captures the port share the tree
+only up to the clock gate's parent buffer, for which a port path earns no
+common-path credit. With 5% derates on an insertion of some 520 ps at SS,
+the slot inputs' minimum delay of 0 leaves each capture register 60 to 75 ps
+short of hold. Each slot's capture gate is therefore moved after the tree
+onto the net ahead of its leaf buffer, which clocks the 288 capture
+registers of a slot about 25 ps before the mean, within the sign-off's port
+skew of 5% of the period (55.5 ps). Hold repair may use the kit's hold
+buffers (``HB1xp67`` to ``HB4xp67``), which hold more delay in one cell than
+the smallest buffer.
+
+The nets held by case analysis in every mode (``test_mode``, ``scan_en`` and
+the BIST select register's output at the top) get no slew repair while the
+case analysis holds, so the clock tree stage lifts it, repairs them as free
+nets and reads the constraints again.
 
 The bank's ``bist_en`` input is constant in the functional and BIST modes and
 changes only in scan shift. Its port buffer is followed by three fixed
 buffers, which give its paths their hold in shift at no cost at speed.
+
+Repair before detailed routing goes by estimated wires, and the routed clock
+wires then move the skew between gated subtrees by some 20 ps at FF. Each
+level therefore has an ECO stage on its routed layout (``flow/eco.tcl``),
+which repairs setup and hold on the route's own extraction, routes the nets
+whose pins changed or whose cells moved again, and extracts anew. The bank
+keeps a hold margin of 16 ps in its repairs, since flat timing has been seen
+to take 4 to 6 ps from a block's hold.
 
 Verification
 ------------

@@ -148,6 +148,34 @@ clock tree built.
      - 3,304 judged markers in 274 windows
      - IR 7.26% (VDD), 7.31% (VSS)
 
+   * - 14 top buffers, clock, merges
+     - top
+     - trials at the tree and global routes; a route stopped in its third pass
+     - -621 on global routes
+     - n/a
+     - n/a
+     - 200 to 31,134 tracks (trials)
+     - 276,965 router violations, rising
+     - 80,342 instances after the tree
+   * - 15 top, fenced merges
+     - top
+     - detailed route (time limit), GDS
+     - -729.4 on global routes; -21.3 on placement estimates
+     - n/a
+     - +4.9 on global routes
+     - 11,341 tracks
+     - 2,326 router violations
+     - 92,349 instances
+   * - 16 bank sign-off
+     - bank
+     - whole sign-off, SIGNOFF PASS, 28 checks
+     - +32.9 (sign-off)
+     - 0
+     - +15.1 (FF)
+     - 0
+     - 0 judged markers
+     - 3,659 um2 cells, IR 0.14%
+
 Records
 -------
 
@@ -170,3 +198,9 @@ Records
 - ``12_top_route.rst``: the top's clock tree and routing on that floorplan.
 - ``13_top_signoff.rst``: the top's second whole sign-off run and the
   project's own checks on the final netlists.
+- ``14_top_buffers_and_merges.rst``: trials that took the crosstalk cure off,
+  allowed the kit's hold buffers and fenced the merges, and a stopped route.
+- ``15_top_fenced_merges.rst``: the top routed with fenced merges and the
+  denser grid.
+- ``16_bank_signoff.rst``: the bank with the S5 fix and the ECO stage, signed
+  off.
