@@ -23,6 +23,16 @@ report_tns -min
 # repair on the global routes, and route the moved cells again.
 # the extra sram hold of the tree stage is not asked again, because here it only cost setup into the srams
 global_route -start_incremental
+
+# slew, load and fan-out on the routes, the static nets free as at the tree stage
+if {$route_repair_design} {
+  lift_static_nets $static_ports $static_pins
+  repair_design {*}$repair_design_options
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
+
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
 restore_port_buffers $port_buffer
 repair_hold_inside $hold_margin $hold_cells

@@ -16,6 +16,36 @@ foreach region [$block getRegions] {
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# each merge gate whose output crosses a bank to the next merge gets a strong driver beside it:
+# no row stands over a bank, so repair finds no place for a repeater along such a wire
+set dbu [$block getDbUnitsPerMicron]
+set driven 0
+foreach inst [$block getInsts] {
+  if {![string match $merge_driver_cells [string map {\\ ""} [$inst getName]]]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set far 0
+    set x0 [lindex [$inst getLocation] 0]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && abs([lindex [[$load getInst] getLocation] 0] - $x0) > round($merge_driver_reach * $dbu)} {
+        set far 1
+      }
+    }
+    if {$far} {
+      set name [$net getName]
+      set base [regsub -all {[^A-Za-z0-9_]} $name _]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $merge_driver_buffer -net $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${base}_drive -net_name ${base}_far
+      incr driven
+    }
+  }
+}
+puts "detail place: $driven merge outputs driven across a bank"
+
 estimate_parasitics -placement
 
 # port buffers, then slew, load and fan-out, then setup

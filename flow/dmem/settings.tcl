@@ -49,6 +49,10 @@ set return_reach 130.0
 set merge_cells {u_return.g_column[%d].u_merge}
 set merge_reach 120.0
 set merge_width 10.53
+# strong drivers after the merge gates whose wires cross a bank
+set merge_driver_cells {u_return.g_column*.u_merge.*}
+set merge_driver_buffer BUFx12f_ASAP7_75t_L
+set merge_driver_reach 30.0
 
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -132,6 +136,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # straps' via arrays and the channels' pin access did not leave, and the
 # detailed router's count rose from pass to pass, so both keep 15%. The route
 # is taken as it ends, with a time limit on the detailed router.
+# slew repair again on the global routes, where the long nets first show their length
+set route_repair_design 1
 set route_adjustment 0.1
 set route_layer_adjustments {M6 0.15 M7 0.15}
 set global_route_options {-allow_congestion}

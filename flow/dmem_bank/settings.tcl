@@ -81,6 +81,7 @@ set static_pins {}
 set macro_hold_margin 50
 
 # routing
+set route_repair_design 0
 set route_adjustment 0.25
 set route_layer_adjustments {}
 set global_route_options {}
