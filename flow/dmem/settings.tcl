@@ -74,11 +74,11 @@ set m5_spacing 0.072
 set m5_pitch 2.16
 set m5_offset 1.0
 # m6 pairs every 10.7 um, so that a bank's m5 strap between two of them is fed
-# at both ends within its share; m8 and m9 at the layers' widest, 2.0 um
+# at both ends within its share; m7, m8 and m9 at the layers' widest (0.64 and 2.0 um)
 set m6_width 0.288
 set m6_spacing 0.096
 set corridor_height 10.0
-set m7_width 0.8
+set m7_width 0.64
 set m7_pitch 10.8
 set upper_width 2.0
 set upper_pitch 5.4
