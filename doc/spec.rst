@@ -606,8 +606,8 @@ follows from these shares:
 - The M6 pairs stand every 10.7 um, so that a bank's M5 strap between two of
   them is fed at both ends 10 um apart, which divides the M5 part by about
   four, and no strap end lies more than 5 um beyond the last crossing.
-- The M7 straps are 0.8 um wide, which M7's signal use (32% of its tracks)
-  leaves room for.
+- The M7 straps are 0.64 um wide, the rule's widest for a vertical M7
+  wire (0.8 um broke it in run 17).
 
 The flow's analysis reads 1.7 to 2.6 times less than the sign-off on the same
 layouts, so it serves to rank grids and find hot spots, and only the
@@ -698,7 +698,15 @@ testbench drives only the ports and checks every return against an
 acceptance-order memory model. Its workload run is the power virus of the
 requirements: every packet makes three accesses to distinct banks,
 alternating full-line stores and loads with LFSR data, and the DMA writes one
-line to an idle bank every cycle.
+line to an idle bank every cycle. A model of the queues, built from the
+arbitration rules above, predicts ``issue_hold``, both DMA readies,
+``issue_busy`` and the launch edge of every load in every cycle, and the
+bench fails on any difference.
+
+On the final netlists the project's own checks shift every scan chain of both
+levels, run the four-state reset check, and run March C- through the AHB-Lite
+registers with a fault planted in each bank in turn, reading back the bank,
+macro and line of each; these simulations have no delays.
 
 RTL freeze
 ----------
@@ -710,7 +718,8 @@ commit ``5d0cbd8``: the return crossbar is chained by column, and the store
 and DMA data registers of edge 1 have one copy for each bank row. Function,
 latency and ``WQ_DEPTH`` are unchanged, and the bank's RTL is as it was. A
 later change to the RTL needs a reason from a report, a review finding or a
-failing test.
+failing test. Review case S5 gave one, at commit ``ef700ea``: the bank
+poisons only a word that keeps an unwritten byte (see Bank interface).
 
 The outlines come from 52% utilization in the partitions.
 
