@@ -39,8 +39,25 @@ than the rule's 0.64 um for a vertical M7 wire (M7.W.2, 63 markers in the
 windows drawn); both routes here carry them too. The grid now has 0.64 um
 M7 straps, which has not been laid out.
 
+The sign-off's slack and electrical checks alone (``--only slack,electrical``)
+on the first route, with the sign-off's own extraction of its wires:
+
+=============================================  ==============  ==============
+Figure (sign-off)                              run 17          drivers
+=============================================  ==============  ==============
+setup, SS                                      -624.1 ps       -135.8 ps
+endpoints that miss setup, SS                  2,020           187
+setup TNS, SS                                  -194.7 ns       -4.5 ns
+hold, worst                                    met             +2.7 ps
+pins over their slew, SS                       1,206           299
+=============================================  ==============  ==============
+
+The worst setup path is still the chain, from the destination register of
+bank 0's return register to a return port register. The banks' ``bist_en``
+still reads 1.85 ns.
+
 Not done
 --------
 
-Neither route could be extracted (RCX-0577), so the flow has no routed
-timing of them and the ECO stage passed them on unchanged.
+Neither route could be extracted by the flow (RCX-0577), so the ECO stage
+passed them on unchanged, and neither has had a whole sign-off run.
