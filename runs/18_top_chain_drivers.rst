@@ -40,21 +40,26 @@ windows drawn); both routes here carry them too. The grid now has 0.64 um
 M7 straps, which has not been laid out.
 
 The sign-off's slack and electrical checks alone (``--only slack,electrical``)
-on the first route, with the sign-off's own extraction of its wires:
+on both routes, with the sign-off's own extraction of their wires:
 
-=============================================  ==============  ==============
-Figure (sign-off)                              run 17          drivers
-=============================================  ==============  ==============
-setup, SS                                      -624.1 ps       -135.8 ps
-endpoints that miss setup, SS                  2,020           187
-setup TNS, SS                                  -194.7 ns       -4.5 ns
-hold, worst                                    met             +2.7 ps
-pins over their slew, SS                       1,206           299
-=============================================  ==============  ==============
+=============================================  ==============  ==============  ==============
+Figure (sign-off)                              run 17          drivers         drivers and
+                                                                               route repair
+=============================================  ==============  ==============  ==============
+setup, SS                                      -624.1 ps       -135.8 ps       -77.0 ps
+endpoints that miss setup, SS                  2,020           187             42
+setup TNS, SS                                  -194.7 ns       -4.5 ns         -0.53 ns
+hold, worst                                    met             +2.7 ps         +0.45 ps
+pins over their slew, SS                       1,206           299             113
+=============================================  ==============  ==============  ==============
 
-The worst setup path is still the chain, from the destination register of
-bank 0's return register to a return port register. The banks' ``bist_en``
-still reads 1.85 ns.
+With the drivers alone the worst path is still the chain, and the banks'
+``bist_en`` still reads 1.85 ns. With the slew repair on the global routes
+the chain meets setup; the worst paths are then ``dma_wr_addr[6]`` into
+``u_arbiter.read_first_blocked`` (-77.0 ps) and ``dma_wr_ready`` from the
+write-queue books (-39.6 ps against its output budget), and the worst slew is
+0.58 ns at a return register's input, with ``bist_en`` repaired. These
+figures are read on layouts with router violations (1,632 and 4,118).
 
 Not done
 --------

@@ -176,6 +176,25 @@ clock tree built.
      - 0 judged markers
      - 3,659 um2 cells, IR 0.14%
 
+   * - 17 top sign-off
+     - top
+     - whole sign-off on the layout of run 15
+     - -624.1 (sign-off's extraction)
+     - -194,700
+     - met (FF)
+     - n/a
+     - 719 judged markers in 274 windows; LVS 329 shorts, 2 opens
+     - IR 3.73% (VDD), 3.69% (VSS)
+   * - 18 top, chain drivers
+     - top
+     - detailed route (time limit), GDS; sign-off's slack and slew only
+     - -135.8 and -77.0 (sign-off's extraction)
+     - -4,497 and -532
+     - +2.7 and +0.45
+     - 11,878 and 15,503 tracks
+     - 1,632 and 4,118 router violations
+     - 95,576 and 88,999 instances
+
 Records
 -------
 
@@ -204,3 +223,7 @@ Records
   denser grid.
 - ``16_bank_signoff.rst``: the bank with the S5 fix and the ECO stage, signed
   off.
+- ``17_top_signoff.rst``: the top's whole sign-off on the fenced merges,
+  flat timing and the project's own checks on the final netlists.
+- ``18_top_chain_drivers.rst``: routes with drivers for the return chain and
+  slew repair on the global routes.

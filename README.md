@@ -16,21 +16,24 @@ timing (run 16, commit e81723d, whose bank flow the later commits leave
 unchanged). The top is **not signed off**. Each column's merge of the return
 crossbar is now fenced beside its column, which took the router's violations
 from 21,201 (run 12) to 2,326 (run 15), and a denser grid halved the
-sign-off's IR drop to 3.7%. Its sign-off on that layout (run 17) passes the
-source, function, crossing, power and hold checks, and fails on LVS (329
-shorts, 2 opens), parasitics (2 nets), setup (-624 ps at SS on the return
-chain, whose wires cross each bank with no repeater), slew (the banks'
-`bist_en` and 1,206 pins at SS), IR drop (3.7% against 1.8%), DRC and the
-routing check. Release 1.0 has not been made.
+sign-off's IR drop to 3.7%. Its sign-off on that layout (run 17, SIGNOFF
+FAIL, 21 checks pass) passes the source, function, crossing, power, clock and
+hold checks, and fails on LVS (329 shorts, 2 opens), parasitics (2 nets),
+setup (-624 ps at SS on the return chain, whose wires crossed each bank with
+no repeater), slew (the banks' `bist_en` and 1,206 pins at SS), IR drop (3.7%
+against 1.8%), DRC (719 judged markers) and the routing check. Drivers beside
+the merge gates and slew repair on the global routes then brought the
+sign-off's setup to -77 ps and its slew misses to 113 pins, on a route with
+4,118 router violations (run 18). Release 1.0 has not been made.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off) | 16 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -624.1 ps at SS on the return chain (2,020 endpoints), hold met in every mode and corner, on the sign-off's extraction of a layout with router violations | 17 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -624.1 ps at SS on the return chain (2,020 endpoints), hold met in every mode and corner (run 17); -77.0 ps on 42 endpoints with drivers for the chain (run 18); both on the sign-off's extraction of layouts with router violations | 17, 18 |
 | Crossings into and out of the banks (flat) | met at SS and FF | into the banks: setup +510.9 ps at SS, hold +10.1 ps at FF; out: setup +449.2 ps, hold +37.3 ps; top without wires, so `make flat-timing` fails (top-only hold -43.4 ps at SS) | 17 |
-| Top routing on M1 to M7 | no violation | 11,341 tracks of global overflow, 2,326 router violations (21,201 in run 12, 849,949 in run 07); LVS 329 shorts and 2 opens | 15, 17 |
+| Top routing on M1 to M7 | no violation | 11,341 tracks of global overflow, 2,326 router violations (21,201 in run 12, 849,949 in run 07); LVS 329 shorts and 2 opens; DRC 719 judged markers (3,304 in run 13) | 15, 17 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -138,16 +141,21 @@ cause. In short:
   buses enter the spine and the first column. Its sign-off therefore fails
   LVS (329 shorts, 2 opens), DRC (719 judged markers), parasitics (2 nets)
   and the routing check, and the flow cannot extract it.
-- The return chain misses setup by 624 ps at SS (run 17): each merge's gate
-  drove the 80 um to the next across a bank, where no row gives a repeater a
-  place. Strong drivers beside the gates and slew repair on the global routes
-  bring it to -106 ps on the global routes, but crowd them (run 18).
+- Setup: the return chain missed by 624 ps at SS (run 17), since each
+  merge's gate drove the 80 um to the next across a bank, where no row gives
+  a repeater a place. With strong drivers beside the gates and slew repair on
+  the global routes the chain meets setup, and the sign-off reads -77.0 ps
+  (`dma_wr_addr[6]` into `u_arbiter.read_first_blocked`) and -39.6 ps at
+  `dma_wr_ready`, but those buffers crowd the routes (4,118 router
+  violations, run 18).
 - The top's IR drop is 3.73% (VDD) and 3.69% (VSS) at the banks' terminals,
   against 1.8% (run 17); the flow's own analysis reads 3.5 times less on the
   same layout, which is not yet explained.
 - Slew: the banks' `bist_en` (1.9 ns) and 1,206 pins at SS on the routed
-  wires (run 17); the grid's 0.8 um M7 straps broke M7's width rule, and are
-  0.64 um since.
+  wires (run 17), 113 pins with slew repair on the global routes (run 18);
+  the grid's 0.8 um M7 straps broke M7's width rule, and are 0.64 um since.
+- The record of the top's main figures is to be renewed by its next whole
+  run, since the layout of run 15 moved them.
 - Hold buffers: the routed top of run 15 carries about 24,000, most added by
   the repair on the global routes, where the clock wires move the skew
   between gated subtrees; repairing slew there first cut the route stage's
