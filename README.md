@@ -24,7 +24,9 @@ no repeater), slew (the banks' `bist_en` and 1,206 pins at SS), IR drop (3.7%
 against 1.8%), DRC (719 judged markers) and the routing check. Drivers beside
 the merge gates and slew repair on the global routes then brought the
 sign-off's setup to -77 ps and its slew misses to 113 pins, on a route with
-4,118 router violations (run 18). Release 1.0 has not been made.
+4,118 router violations (run 18). The top's figures come from the flow of
+commit acaa768 (runs 15 and 17) and commit 6075a4b (run 18). Release 1.0 has
+not been made.
 
 ## Targets and results
 
@@ -41,7 +43,7 @@ sign-off's setup to -77 ps and its slew misses to 113 pins, on a route with
 | Utilization in the partitions | 52% | bank 54.6% placed | 10 |
 | Outline | near square | 365.90 x 363.42 um (aspect 0.993) | 12 |
 | Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 12 |
-| SLVT share | 25% at most | bank 8.1%, top 10.8% | 02, 11 |
+| SLVT share | 25% at most | bank 11.1%, top 9.7% (placed) | 16, 15 |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.2%, bank 97.5% and 97.3% | 16, 17 |
 | Bank cells | 18,000 planned | 16,803 | 16 |
 | Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,768 | 11 |
