@@ -613,3 +613,9 @@ $(units)/%/synth/%.v: $(TOP_RTL) tools/synth.tcl
 	@echo "$*: synthesis"
 	@DESIGN_NAME=$* RESULTS_DIR=$(units)/$* SDC_FILE=$(units)/$*/clocks.sdc RTL_FILES="$(TOP_RTL)" \
 	  $(synth_cmd) > $(units)/$*/logs/synth.log 2>&1 || { tail -20 $(units)/$*/logs/synth.log; exit 1; }
+
+# both levels rebuilt to GDS, the sign-off command on each and every own check, with a summary
+# in build/signoff/summary.txt (phony: signoff/ is also the folder of the configurations)
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -81,7 +81,7 @@ check. Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | both levels from their sources to GDS, the sign-off command on each, and every own check below, with a summary in `build/signoff/summary.txt` |
+| `make signoff` | both levels from their sources to GDS, the sign-off command on each, and every own check below, with a summary in `build/signoff/summary.txt`; the bank's sign-off runs beside the top's layout (`SIGNOFF_BESIDE_JOBS`, 4 cores) and the own checks beside the top's sign-off (`SIGNOFF_JOBS`, 8 cores); `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv` |
 | `make place-bank`, `make place-top` | each level through detailed placement, in `build/` |
 | `make gds-bank route-bank`, `make gds-top route-top` | each level through the clock tree, routing, the ECO stage on the routed wires, fill and GDS, with timing at SS and FF |
 | `make views`, `make views-bank`, `make views-top` | the hand-off views of each level in `build/LEVEL/views/`: GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode (see the integration notes) |
