@@ -2,3 +2,7 @@
 # neighbours unless told not to; no limit of the specification asks for it, and at the top
 # it cost some 12,000 buffers in the channels
 set_signoff_parts -noise_cures 0
+
+# hold repair pads the ends that meet its margin narrowly as well, unless told to pad
+# only those that miss it; settings name the choice by the key
+set hold_padding_options {all {} missed_only -hold_missed_only}
