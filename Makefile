@@ -408,7 +408,7 @@ route-top: $(top)/8_eco.odb $(top)/reports/8_route_SS.txt $(top)/reports/8_route
 gds-top: $(top)/final/dmem.gds
 
 $(top)/stamps/cts: $(top)/6_detail_place.odb FORCE
-	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/cts.tcl,$(call top_corners_cmd,))
+	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/cts.tcl flow/scan_reorder.tcl,$(call top_corners_cmd,))
 $(top)/7_cts.odb: $(top)/stamps/cts
 	$(call step,7_cts,$(call top_corners_cmd,flow/cts.tcl))
 

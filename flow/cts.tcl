@@ -17,6 +17,13 @@ if {[llength $early_clock_gates]} {
   estimate_parasitics -placement
 }
 
+# the top's chains restitched leaf by leaf now that the leaves are known
+if {[info exists scan_leaf_order] && $scan_leaf_order} {
+  source flow/scan_reorder.tcl
+  order_scan_chains_by_leaf $scan_first_chain $scan_chains
+  estimate_parasitics -placement
+}
+
 # port budgets follow the tree, so the constraints are read again now that it stands
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

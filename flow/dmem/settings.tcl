@@ -122,6 +122,8 @@ set cts_max_skew 30
 # the slot capture gates one buffer early: a port's hold is judged from the mean arrival
 # with no credit for the tree that its reference and the register share
 set early_clock_gates {u_arbiter.g_cap_data*.u_gate.u_icg}
+# chains taken leaf by leaf once the tree stands (flow/scan_reorder.tcl)
+set scan_leaf_order 1
 # held by case analysis in every mode, so repair leaves them unbuffered unless told
 set static_ports {test_mode scan_en}
 set static_pins {u_bist.bist_en$_*/QN}
