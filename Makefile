@@ -412,6 +412,13 @@ $(top)/stamps/cts: $(top)/6_detail_place.odb FORCE
 $(top)/7_cts.odb: $(top)/stamps/cts
 	$(call step,7_cts,$(call top_corners_cmd,flow/cts.tcl))
 
+# a trial judged on its global routes after repair, outside the stamps: build/dmem/8_global_route.odb
+.PHONY: global-route-top
+global-route-top: $(top)/8_global_route.odb
+$(top)/8_global_route.odb: $(top)/7_cts.odb FORCE
+	$(call step,8_global_route,GLOBAL_ROUTE_ONLY=1 $(call top_corners_cmd,flow/route.tcl))
+	@grep "^global route only" $(top)/logs/8_global_route.log
+
 $(top)/stamps/route: $(top)/7_cts.odb FORCE
 	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/route.tcl,$(call top_corners_cmd,))
 $(top)/8_route.odb: $(top)/stamps/route

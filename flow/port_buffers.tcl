@@ -36,14 +36,19 @@ proc restore_port_buffers {buffer_cell} {
   puts "port buffers restored on $mended input nets"
 }
 
-# hold repair keeps off the port nets, so that each keeps its one buffer
+# hold repair keeps off the port nets, so that each keeps its one buffer. The setting
+# hold_padding picks which ends get padding (a key of the layout hook's hold_padding_options)
 proc repair_hold_inside {hold_margin {hold_cells {}}} {
   set nets [input_port_nets]
   set_dont_touch $nets
   if {[llength $hold_cells]} {
     unset_dont_use [get_lib_cells $hold_cells]
   }
-  repair_timing -hold -hold_margin $hold_margin
+  set options {}
+  if {[info exists ::hold_padding]} {
+    set options [dict get $::hold_padding_options $::hold_padding]
+  }
+  repair_timing -hold -hold_margin $hold_margin {*}$options
   if {[llength $hold_cells]} {
     set_dont_use [get_lib_cells $hold_cells]
   }

@@ -49,6 +49,19 @@ report_worst_slack -min
 report_wns -min
 report_tns -min
 
+# a trial stops here, to be judged on its global routes
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
+  set hold_cells_placed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold_cells_placed
+    }
+  }
+  puts "global route only: [llength [[ord::get_db_block] getInsts]] cells, $hold_cells_placed hold buffers"
+  write_db $results/8_global_route.odb
+  exit 0
+}
+
 # the technology LEF has no antenna rules, so this only confirms that none apply
 check_antennas
 

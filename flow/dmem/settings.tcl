@@ -131,6 +131,9 @@ set static_pins {u_bist.bist_en$_*/QN}
 # repair after the tree, in ps; hold padding may use the kit's hold buffers
 set setup_margin 10
 set hold_margin 5
+# pad only the ends that miss the margin: padding those that met it narrowly as well took
+# 6,091 buffers on the global routes for 401 ends within 5 ps, against 449 (run 20)
+set hold_padding missed_only
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
