@@ -74,13 +74,15 @@ set m5_spacing 0.072
 set m5_pitch 2.16
 set m5_offset 1.0
 # m6 pairs every 10.7 um, so that a bank's m5 strap between two of them is fed
-# at both ends within its share; m7, m8 and m9 at the layers' widest (0.64 and 2.0 um)
+# at both ends within its share; m7 at its widest (0.64 um). M8 and M9 straps
+# wider than 1 um need 1 um beside a long run, so at 2.7 um between the two
+# nets they are 1.7 um wide (2.0 um left 0.7 um, which the router flagged)
 set m6_width 0.288
 set m6_spacing 0.096
 set corridor_height 10.0
 set m7_width 0.64
 set m7_pitch 10.8
-set upper_width 2.0
+set upper_width 1.7
 set upper_pitch 5.4
 set bump_pitch 50.0
 set bump_pad 16.0
