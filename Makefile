@@ -605,6 +605,58 @@ include model/model.mk
 # the project's own simulation checks: reset to known outputs, and scan shift
 include tools/checks.mk
 
+# scan inputs reach only SI pins and every SE pin follows scan_en, on the final netlists: the
+# proof behind the setup false path from scan_in in the functional and bist constraints
+SCAN_INPUTS_TOP_NETLIST ?= $(BUILD)/dmem/9_final.v
+SCAN_INPUTS_BANK_NETLIST ?= $(BUILD)/dmem_bank/9_final.v
+scan_inputs_dir = $(CHECKS_DIR)/scan_inputs
+scan_inputs_cmd = python3 -B scripts/scan_input_paths.py $(1) --bank $(2)
+
+.PHONY: check-scan-inputs check-scan-inputs-bad
+check-scan-inputs:
+	@mkdir -p $(scan_inputs_dir)
+	@status=0; $(call scan_inputs_cmd,$(SCAN_INPUTS_TOP_NETLIST),$(SCAN_INPUTS_BANK_NETLIST)) > $(scan_inputs_dir)/check.log || status=$$?; \
+	  cat $(scan_inputs_dir)/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^SCAN_INPUTS: PASS" $(scan_inputs_dir)/check.log; then \
+	    echo "FAIL (log in $(scan_inputs_dir)/check.log)"; exit 1; fi
+
+# top copies with a scan input's load moved from SI to D, with one SE pin driven from a
+# functional net, and with a scan input reaching a D pin through an assign statement, and a
+# bank copy with a scan input's load moved from SI to D: the check must refuse each, for the
+# reason given
+scan_inputs_bad_dir = $(CHECKS_DIR)/scan_inputs_bad
+scan_inputs_bad_cmd = $(call scan_inputs_cmd,$(1),$(2))
+
+check-scan-inputs-bad:
+	@for netlist in $(SCAN_INPUTS_TOP_NETLIST) $(SCAN_INPUTS_BANK_NETLIST); do \
+	  test -s $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
+	@mkdir -p $(scan_inputs_bad_dir)
+	@cp $(SCAN_INPUTS_TOP_NETLIST) $(scan_inputs_bad_dir)/top.v
+	@cp $(SCAN_INPUTS_BANK_NETLIST) $(scan_inputs_bad_dir)/bank.v
+	@for fault in load-to-d se-from-net assign bank-load-to-d; do \
+	  rm -f $(scan_inputs_bad_dir)/$$fault.v; \
+	  $(call scan_inputs_bad_cmd,$(scan_inputs_bad_dir)/top.v,$(scan_inputs_bad_dir)/bank.v) --break $$fault \
+	    --output $(scan_inputs_bad_dir)/$$fault.v > $(scan_inputs_bad_dir)/$$fault.break.log \
+	    || { cat $(scan_inputs_bad_dir)/$$fault.break.log; exit 1; }; \
+	  tail -1 $(scan_inputs_bad_dir)/$$fault.break.log; \
+	  case $$fault in \
+	    load-to-d) level=top; reason='reaches .* pin D';; \
+	    se-from-net) level=top; reason='SE of .* comes from .*, not scan_en';; \
+	    assign) level=top; reason='not parsed: assign';; \
+	    bank-load-to-d) level=bank; reason='reaches .* pin D';; \
+	  esac; \
+	  top=$(scan_inputs_bad_dir)/top.v; bank=$(scan_inputs_bad_dir)/bank.v; \
+	  if [ $$level = top ]; then top=$(scan_inputs_bad_dir)/$$fault.v; else bank=$(scan_inputs_bad_dir)/$$fault.v; fi; \
+	  if cmp -s $(scan_inputs_bad_dir)/$$level.v $(scan_inputs_bad_dir)/$$fault.v; then \
+	    echo "check-scan-inputs-bad: no pin changed"; exit 1; fi; \
+	  status=0; $(call scan_inputs_bad_cmd,$$top,$$bank) > $(scan_inputs_bad_dir)/$$fault.log || status=$$?; \
+	  grep "^SCAN_INPUTS" $(scan_inputs_bad_dir)/$$fault.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^SCAN_INPUTS: FAIL" $(scan_inputs_bad_dir)/$$fault.log \
+	    || ! grep -q "^SCAN_INPUTS: $$level: .*$$reason" $(scan_inputs_bad_dir)/$$fault.log; then \
+	    echo "check-scan-inputs-bad: the check did not refuse the $$fault copy for its fault (exit $$status)"; exit 1; fi; \
+	  echo "check-scan-inputs-bad: the check refused the $$fault copy, as it must"; \
+	done
+
 # the top's units synthesized alone with the top's script, for the size of each in the specification
 TOP_UNITS := dmem_arbiter dmem_return dmem_regs dmem_ahb dmem_bist
 units := $(BUILD)/units

@@ -32,3 +32,8 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks
 set_max_delay 3333 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
 # rst_n is asynchronous: no removal or hold check
 set_false_path -hold -from [get_ports rst_n]
+
+# bist at speed: the scan inputs reach only SI pins and every SE pin follows scan_en, so with scan_en
+# low no setup path from scan_in is used (make check-scan-inputs proves both on the final
+# netlists). Hold from scan_in is still checked.
+set_false_path -setup -from [get_ports scan_in*]

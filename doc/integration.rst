@@ -55,6 +55,13 @@ synchronizers and ``scan_en`` high shifts the 48 chains from ``scan_in`` to
 bank b) and 32 to 47 in the top. The chains through the banks invert, since
 the kit's scan flip-flop has an inverting output only.
 
+The functional and BIST constraints among the hand-off views make setup from
+``scan_in`` a false path, so a chip-level timing run with them reports no
+setup path from the scan inputs. This holds only while ``scan_en`` is low, as
+functional use requires, since the scan inputs then reach nothing but the SI
+pins of scan flip-flops that load D. Hold from ``scan_in`` is still checked,
+and scan-test timing takes its setup from the shift-mode constraints.
+
 Port timing
 -----------
 

@@ -38,6 +38,17 @@ Mode       Setting
 Setup uncertainty is 35 ps and hold uncertainty 10 ps on every clock in every
 mode. Setup is closed at the SS corner (0.63 V, 100 C) and hold at SS and FF.
 
+In the functional and BIST modes setup from the scan inputs is a false path.
+Each scan input reaches only SI pins of scan flip-flops, at the top or through
+a bank's ``scan_in`` pin, by way of buffers and inverters, and every SE pin
+follows ``scan_en`` through buffers and an even number of inverters. With
+``scan_en`` low, as these modes hold it, each scan flip-flop loads D, so no
+register or output depends on a scan input. ``make check-scan-inputs`` proves
+these connections on the final netlists of both levels and refuses a netlist
+with any other load on a scan input, an SE pin driven from another net, or a
+statement it cannot read. Hold from the scan inputs is still timed, and the
+shift mode keeps every check.
+
 Load pipeline
 -------------
 
@@ -670,6 +681,15 @@ registers of a slot about 25 ps before the mean, within the sign-off's port
 skew of 5% of the period (55.5 ps). Hold repair may use the kit's hold
 buffers (``HB1xp67`` to ``HB4xp67``), which hold more delay in one cell than
 the smallest buffer.
+
+The top's scan chains are stitched by placement before the tree is built.
+A shift between flip-flops on different leaves of the tree meets their skew
+with no common path to take back, and on the layout of run 18 every scan link
+that missed hold at FF joined two leaves, while no link within one leaf
+missed. Once the tree stands, each chain therefore keeps its flip-flops but
+takes them leaf by leaf (``flow/scan_reorder.tcl``), the leaves in the order
+the chain first reaches them, which leaves about 1,100 links between leaves
+of some 5,200 (run 20).
 
 The nets held by case analysis in every mode (``test_mode``, ``scan_en`` and
 the BIST select register's output at the top) get no slew repair while the

@@ -39,7 +39,7 @@ signoff_level() {
     grep -q '^SIGNOFF PASS' build/signoff/$level.out
 }
 
-checks="flat-timing check-floorplan check-floorplan-top check-scan-bank check-scan-top check-reset-x
+checks="flat-timing check-floorplan check-floorplan-top check-scan-bank check-scan-top check-scan-inputs check-reset-x
     check-reset-x-netlist check-bist-netlist"
 
 step layout-bank make gds-bank route-bank views-bank

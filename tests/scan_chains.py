@@ -66,7 +66,8 @@ def is_buffer(cell):
 
 
 def is_inverter(cell):
-    return cell.startswith("INV")
+    # repair may rebuffer a data net with the kit's clock inverters (CKINVDC, function !A)
+    return cell.startswith(("INV", "CKINVDC"))
 
 
 def is_scan_flop(cell):

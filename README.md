@@ -93,6 +93,8 @@ check. Other targets:
 | `make check-scan-bank`, `make check-scan-top` | scan shift through every chain of the final netlists |
 | `make check-reset-x`, `make check-reset-x-netlist` | no control output unknown after reset, in four-state simulation, on the RTL and on the final netlists |
 | `make check-bist-netlist` | March C- through the AHB-Lite registers on the final netlists, clean and with a fault planted in each bank |
+| `make check-scan-inputs` | the scan inputs reach only SI pins and every SE pin follows `scan_en`, on the final netlists: the proof of the setup false path from `scan_in` in the functional and BIST constraints |
+| `make global-route-top` | a top trial judged on its global routes after repair (`build/dmem/8_global_route.odb`), outside the stage stamps |
 | `make synth-units` | each unit of the top synthesized alone, for its size |
 | `make bumps-top` | the bumps as the top's supply sources for sign-off |
 | `signoff run signoff/dmem_bank.toml`, then `signoff/dmem.toml` | the whole sign-off of each level |
@@ -101,7 +103,7 @@ check. Other targets:
 Each of the project's own checks has a twin that must see it fail on a bad
 input (`check-floorplan-bad`, `check-constraints-bad`, `flat-summary-bad`,
 `check-scan-bank-bad`, `check-scan-top-bad`, `check-reset-x-bad`,
-`check-reset-x-netlist-bad`, `check-bist-netlist-bad`, `ir-map-bad`).
+`check-reset-x-netlist-bad`, `check-bist-netlist-bad`, `check-scan-inputs-bad`, `ir-map-bad`).
 
 ## Hand-off views
 
