@@ -142,12 +142,14 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Without a reserve on M6 and M7 the global routes promised tracks that the
 # straps' via arrays and the channels' pin access did not leave, and the
 # detailed router's count rose from pass to pass, so both keep 15%. The route
-# is taken as it ends, with a time limit on the detailed router.
+# is taken as it ends after eight passes of the detailed router: a time limit
+# cut the ninth pass short in runs 18 to 20, each time with more violations
+# than the eighth had left (3,196 against 14,166 in run 19).
 # slew repair again on the global routes, where the long nets first show their length
 set route_repair_design 1
 set route_adjustment 0.1
 set route_layer_adjustments {M6 0.15 M7 0.15}
 set global_route_options {-allow_congestion}
-set detail_route_options {-droute_time_limit 2700}
+set detail_route_options {-droute_end_iter 8}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
