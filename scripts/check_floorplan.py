@@ -165,7 +165,8 @@ def buffered_sinks(net, net_pins, pin_net, components):
             continue
         seen.add(net)
         for inst, pin in net_pins.get(net, []):
-            if pin == "A" and components.get(inst, {}).get("master", "").startswith(("BUF", "INV")):
+            # repair may rebuffer a net with the kit's hold buffers or clock inverters (CKINVDC)
+            if pin == "A" and components.get(inst, {}).get("master", "").startswith(("BUF", "INV", "HB", "CKINVDC")):
                 nets.append(pin_net.get((inst, "Y")))
             else:
                 sinks.add((inst, pin))
