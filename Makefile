@@ -434,29 +434,32 @@ $(top)/stamps/final: $(top)/$(top_routed).odb FORCE
 $(top)/9_final.odb: $(top)/stamps/final
 	$(call step,9_final,ROUTED=$(top_routed) $(call top_corners_cmd,flow/finish.tcl))
 
-# static IR of a routed stage, each bank adding its own drop from its map of the stage that the
-# top was built from, and the hot-spot stage
-ir_map_top = --supply 0.63 --width 365.9 --height 363.42 --scale 14.175 --pixel 2
+# static IR of a routed stage at the virus power, each bank adding its own drop from its map of
+# the stage that the top was built from, and the hot-spot stage
+ir_map_top = --supply 0.63 --width 365.9 --height 363.42 --scale 11.34 --pixel 2
 bank_ir_summary = $(bank)/ir/$(bank_routed)/summary.txt
 .PHONY: ir-map-top ir-top ir-map-bad
 ir-map-top: $(top)/ir/8_eco/VDD.png
 ir-top: $(top)/8_ir.odb $(top)/reports/8_ir_SS.txt $(top)/reports/8_ir_FF.txt \
   $(top)/ir/8_eco/VDD.png $(top)/ir/8_ir/VDD.png
 
+# The top's map runs in openroad on the stage's DEF, fed as the sign-off feeds the banks' pins.
+top_ir_cmd = LEF_FILES="$(LEF_FILES) $(bank_lef)" LIB_FILES="$(LIB_FILES) $(bank_slow_lib)" IR_FROM_DEF=1 \
+  openroad -no_splash -exit $(1)
 $(top)/stamps/ir_map_%: $(top)/%.odb $(bank_ir_summary) FORCE
-	$(call stamp,$< $(top)/bumps.toml $(bank_ir_summary) $(TOP_FLOW) $(ir_flow),$(call top_pnr_cmd,))
+	$(call stamp,$< $(top)/$*.def $(top)/bumps.toml $(bank_ir_summary) $(TOP_FLOW) $(ir_flow),$(call top_ir_cmd,))
 $(top)/ir/%/summary.txt: $(top)/stamps/ir_map_%
-	$(call step,ir_map_$*,CHECKPOINT=$* IR_BLOCK_SUMMARY=$(bank_ir_summary) $(call top_pnr_cmd,flow/ir_map.tcl))
+	$(call step,ir_map_$*,CHECKPOINT=$* IR_BLOCK_SUMMARY=$(bank_ir_summary) $(call top_ir_cmd,flow/ir_map.tcl))
 $(top)/ir/%/VDD.png $(top)/ir/%/VSS.png: $(top)/ir/%/summary.txt scripts/heat_map.py
 	$(call ir_maps,$(@D),$(ir_map_top))
 
 # the map must fail on bumps that give no VSS points
 ir-map-bad: $(top)/8_eco.odb
 	@mkdir -p $(top)/bad_ir
-	@ln -sf $(abspath $(top)/8_eco.odb) $(top)/bad_ir/8_eco.odb
+	@ln -sf $(abspath $(top)/8_eco.def) $(top)/bad_ir/8_eco.def
 	@sed '/^sources.VSS/,$$d' $(top)/bumps.toml > $(top)/bad_ir/bumps.toml
 	@if DESIGN_NAME=dmem RESULTS_DIR=$(top)/bad_ir SDC_FILE=constraints/dmem_func.sdc CHECKPOINT=8_eco \
-	    $(call top_pnr_cmd,flow/ir_map.tcl) > $(top)/bad_ir/map.log 2>&1; then \
+	    $(call top_ir_cmd,flow/ir_map.tcl) > $(top)/bad_ir/map.log 2>&1; then \
 	  echo "ir-map-bad: the map ran without VSS sources"; exit 1; fi
 	@if grep -q "no VSS source points" $(top)/bad_ir/map.log; then \
 	  echo "ir-map-bad: the map failed on bumps without VSS points, as it must"; \

@@ -1,10 +1,30 @@
 source flow/$design/ir_settings.tcl
 
+# the layout tool names corners, openroad names scenes
 proc ir_corner {} {
+  if {[info commands sta::find_corner] eq ""} {
+    return [sta::cmd_scene]
+  }
   if {[sta::find_corner slow] ne "NULL"} {
     return slow
   }
   return [[sta::cmd_corner] name]
+}
+
+proc ir_scene {corner} {
+  if {[info commands sta::find_corner] eq ""} {
+    return [sta::find_scene $corner]
+  }
+  return [sta::find_corner $corner]
+}
+
+# Openroad finds an instance of a DEF by its escaped name alone, so it is given the instance itself.
+proc ir_set_inst_power {corner inst watts} {
+  if {[info commands psm::set_inst_power] ne ""} {
+    psm::set_inst_power [sta::sta_to_db_inst $inst] [ir_scene $corner] $watts
+  } else {
+    set_pdnsim_inst_power -corner $corner -inst [get_full_name $inst] -power $watts
+  }
 }
 
 # Each instance draws the power of the level's virus at SS, times ir_scale. SRAMs get their
@@ -13,7 +33,7 @@ proc ir_corner {} {
 # in proportion to the tool's own figures at one global activity.
 proc ir_set_power {} {
   set corner [ir_corner]
-  set scene [sta::find_corner $corner]
+  set scene [ir_scene $corner]
   set_power_activity -global -activity $::ir_activity
 
   set cells {}
@@ -32,12 +52,12 @@ proc ir_set_power {} {
       set block_mw [expr {$block_mw + $mw}]
     } else {
       if {$mw > 0} {
-        lappend cells [get_full_name $inst] $mw
+        lappend cells $inst $mw
         set tool_mw [expr {$tool_mw + $mw}]
       }
       continue
     }
-    set_pdnsim_inst_power -corner $corner -inst [get_full_name $inst] -power [expr {$::ir_scale * $mw / 1000.0}]
+    ir_set_inst_power $corner $inst [expr {$::ir_scale * $mw / 1000.0}]
     set fixed_mw [expr {$fixed_mw + $mw}]
   }
 
@@ -46,8 +66,8 @@ proc ir_set_power {} {
     error "ir: no power left for the cells: level $::ir_power_mw mW, srams and blocks $fixed_mw mW, cells by the tool $tool_mw mW"
   }
   set factor [expr {$cell_mw / $tool_mw}]
-  foreach {name mw} $cells {
-    set_pdnsim_inst_power -corner $corner -inst $name -power [expr {$::ir_scale * $factor * $mw / 1000.0}]
+  foreach {inst mw} $cells {
+    ir_set_inst_power $corner $inst [expr {$::ir_scale * $factor * $mw / 1000.0}]
   }
 
   set model [format "cells %.2f mW (the tool's %.2f mW at activity %g, times %.3f), srams %.2f mW, blocks %.2f mW, all times %g: %.2f mW" \
@@ -190,9 +210,24 @@ proc ir_write_summary {path title model result {block_own {}}} {
     puts $file [format "%-6s %10.2f %9.3f  %s (%.1f, %.1f)" $net $mv [ir_percent $mv] $inst $x $y]
   }
   set blocks [ir_blocks]
+
+  # worst cell, blocks apart
   if {[llength $blocks]} {
     puts $file ""
-    puts $file "blocks: the top's drop at the terminals, the block's own, and their sum, in mV and % of the supply"
+    puts $file [format "%-6s %10s %9s  %s" rail "drop (mV)" "drop (%)" "worst cell"]
+    foreach net {VDD VSS} {
+      set cells {}
+      foreach item [dict get $result $net] {
+        if {[lsearch -exact $blocks [string map {\\ {}} [lindex $item 0]]] < 0} {
+          lappend cells $item
+        }
+      }
+      lassign [ir_worst $cells] inst x y mv
+      puts $file [format "%-6s %10.2f %9.3f  %s (%.1f, %.1f)" $net $mv [ir_percent $mv] $inst $x $y]
+    }
+
+    puts $file ""
+    puts $file "blocks: the top's drop at the terminals, the block's own at the top's scale, and their sum, in mV and % of the supply"
     puts $file [format "%-10s %-4s %8s %8s %8s %8s  %s" block rail top own sum "sum (%)" limit]
     foreach net {VDD VSS} {
       set drops {}
@@ -218,7 +253,7 @@ proc ir_write_summary {path title model result {block_own {}}} {
   close $file
 }
 
-# the worst drop of each rail from a summary of this procedure
+# the worst drop of each rail from a summary of this procedure, scaled from its power to ir_scale
 proc ir_read_summary {path} {
   if {![file readable $path]} {
     error "ir: no summary $path"
@@ -226,12 +261,15 @@ proc ir_read_summary {path} {
   set file [open $path]
   set text [read $file]
   close $file
+  if {![regexp {static IR at (\S+) times} $text -> scale]} {
+    error "ir: no power scale in $path"
+  }
   set worst {}
   foreach net {VDD VSS} {
     if {![regexp -line "^$net +(\\S+) " $text -> mv]} {
       error "ir: no $net line in $path"
     }
-    dict set worst $net $mv
+    dict set worst $net [expr {$mv * $::ir_scale / $scale}]
   }
   return $worst
 }

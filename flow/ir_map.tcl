@@ -1,5 +1,25 @@
 set checkpoint $::env(CHECKPOINT)
-source flow/load.tcl
+
+# The top's map runs in openroad on the stage's DEF. It feeds each of a bank's pin shapes at
+# the shape's centre, as the sign-off does. The layout tool's own solver does not, and read the
+# top 3.5 times below the sign-off on the same layout (run 17).
+if {[info exists ::env(IR_FROM_DEF)]} {
+  set design $::env(DESIGN_NAME)
+  set results $::env(RESULTS_DIR)
+  source flow/$design/settings.tcl
+  set_thread_count $::env(NUM_THREADS)
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_def $results/$checkpoint.def
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  source flow/load.tcl
+}
 source flow/ir_analysis.tcl
 
 # wires for the switching power, as the hot-spot stage has them
