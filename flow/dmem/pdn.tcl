@@ -9,20 +9,39 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and m5 straps in the top's rows; m6 over everything, one pair to each bus corridor
+# middle of each bank row
+set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set bank_middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set box [$inst getBBox]
+    lappend bank_middles [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+lassign [lsort -unique -real $bank_middles] south_middle north_middle
+set row_distance [expr {$north_middle - $south_middle}]
+
+# rails and m5 straps in the top's rows; m6 over everything, one pair to each bus corridor.
+# The sign-off feeds each of a bank's m5 straps at its middle, so the m6 pitch is stretched
+# until a pair straddles the middle of both bank rows (vss below, vdd above).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 set m6_pitch [expr {$corridor_height + 2 * $m6_width + $m6_spacing}]
+set m6_pitch [expr {$row_distance / round($row_distance / $m6_pitch)}]
+set m6_offset [expr {fmod($south_middle - $core_y - ($m6_width + $m6_spacing) / 2, $m6_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
-  -offset [expr {$corridor_height / 2}] -snap_to_grid
+  -offset $m6_offset -snap_to_grid
 
-# mesh to the bumps, each net's straps halfway between the other's
+# mesh to the bumps, each net's straps halfway between the other's; an m8 strap of each net
+# lies over its m6 strap in the middle of a bank row, so the bank's current rises straight up
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch \
   -offset [expr {$m7_pitch / 4}] -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] -pitch $upper_pitch \
-  -offset [expr {$upper_pitch / 4}]
+set m8_pitch [expr {$row_distance / int($row_distance / $upper_pitch)}]
+set m8_offset [expr {fmod($south_middle - $core_y - $m8_pitch / 4, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$m8_pitch / 2 - $upper_width}] -pitch $m8_pitch \
+  -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] -pitch $upper_pitch \
   -offset [expr {$upper_pitch / 4}]
 

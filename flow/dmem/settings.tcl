@@ -73,17 +73,19 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 2.16
 set m5_offset 1.0
-# m6 pairs every 10.7 um, so that a bank's m5 strap between two of them is fed
-# at both ends within its share; m7 at its widest (0.64 um). M8 and M9 straps
-# wider than 1 um need 1 um beside a long run, so at 2.7 um between the two
-# nets they are 1.7 um wide (2.0 um left 0.7 um, which the router flagged)
+# m6 pairs about every 10.9 um: the grid stage stretches the pitch to put a
+# pair across the middle of each bank row, where the sign-off's solver feeds each
+# of the bank's m5 straps. M7 at its widest, 0.64 um, every 5.4 um, since each
+# bank's whole current leaves its middle m6 pair through the m7 straps that cross it
 set m6_width 0.288
 set m6_spacing 0.096
 set corridor_height 10.0
 set m7_width 0.64
-set m7_pitch 10.8
-set upper_width 1.7
-set upper_pitch 5.4
+set m7_pitch 5.4
+# m8 and m9 straps under 0.5 um wide, which the tech LEF spaces by 0.04 um;
+# straps over 1 um wide need 1 um beside a long run
+set upper_width 0.48
+set upper_pitch 1.08
 set bump_pitch 50.0
 set bump_pad 16.0
 # contact points along a strap under a pad, from the pad's centre
