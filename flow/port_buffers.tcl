@@ -36,19 +36,23 @@ proc restore_port_buffers {buffer_cell} {
   puts "port buffers restored on $mended input nets"
 }
 
-# hold repair keeps off the port nets, so that each keeps its one buffer. The setting
-# hold_padding picks which ends get padding (a key of the layout hook's hold_padding_options)
+# the setting hold_padding picks which ends hold repair pads (a key of the layout
+# hook's hold_padding_options)
+proc hold_padding_args {} {
+  if {![info exists ::hold_padding]} {
+    return {}
+  }
+  return [dict get $::hold_padding_options $::hold_padding]
+}
+
+# hold repair keeps off the port nets, so that each keeps its one buffer
 proc repair_hold_inside {hold_margin {hold_cells {}}} {
   set nets [input_port_nets]
   set_dont_touch $nets
   if {[llength $hold_cells]} {
     unset_dont_use [get_lib_cells $hold_cells]
   }
-  set options {}
-  if {[info exists ::hold_padding]} {
-    set options [dict get $::hold_padding_options $::hold_padding]
-  }
-  repair_timing -hold -hold_margin $hold_margin {*}$options
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_padding_args]
   if {[llength $hold_cells]} {
     set_dont_use [get_lib_cells $hold_cells]
   }

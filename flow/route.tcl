@@ -33,7 +33,14 @@ if {$route_repair_design} {
   estimate_parasitics -global_routing
 }
 
-repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
+# setup repair here may take its own options, or be left to the tree stage and the ECO stage
+if {![info exists route_repair_setup] || $route_repair_setup} {
+  if {[info exists route_repair_timing_options]} {
+    repair_timing -setup -setup_margin $setup_margin {*}$route_repair_timing_options
+  } else {
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
+  }
+}
 restore_port_buffers $port_buffer
 repair_hold_inside $hold_margin $hold_cells
 detailed_placement

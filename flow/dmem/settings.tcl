@@ -138,6 +138,11 @@ set hold_margin 5
 # pad only the ends that miss the margin: padding those that met it narrowly as well took
 # 6,091 buffers on the global routes for 401 ends within 5 ps, against 449 (run 20)
 set hold_padding missed_only
+# Setup is repaired at the tree stage and on the route's extraction, not on the global
+# routes: there the repair met the holds that the routed clock wires had moved, could not
+# mend them within its cap of buffers, and was taken back whole, in run 19 and in every
+# trial of run 21 (with sizing, with buffering alone, with hold repaired first)
+set route_repair_setup 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
