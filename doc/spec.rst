@@ -587,42 +587,42 @@ At 1.25x a bank draws 53.4 mA (26.9 mW, run 10) and the top's own cells 94 mA
 all. The 49 bumps on the 50 um grid, 25 VDD and 24 VSS, each carry about
 21 mA into the M9 straps under their 16 um pads.
 
-The flow's own analysis of the grid of run 12 (M6 pairs every 20.7 um, M7
-straps 0.544 um wide every 10.8 um, M8 and M9 straps 1.6 um wide every
-10.8 um) put the worst drop at a bank's terminal at 26.6 mV (VDD) and
-34.2 mV (VSS) at 1.25x, spent as follows, each part read by setting the
-layers above it and then that layer near zero resistance:
+The sign-off's solver feeds each supply pin of a bank, one of its 32 M5
+straps per net, at the strap's middle, so a bank's current runs along its
+straps (3.86 ohm/um) to the nearest M6 crossing of its net and then rises
+through M7, M8 and M9 to the bumps. On the grid of run 15 (M6 pairs every
+10.67 um, M7 every 10.8 um, 2.0 um M8 and M9 straps every 5.4 um) an M6 pair
+crossed the north row's strap middles but lay 3.5 to 3.8 um from the south
+row's, and the sign-off read 3.73% (VDD) and 3.69% (VSS) at the south banks'
+nodes at 1x (run 17). The grid follows from that feed:
 
-=======================================  ==========  ==========
-Part                                     VDD (mV)    VSS (mV)
-=======================================  ==========  ==========
-bump contacts and M9 straps              10.2        18.4
-M8 straps                                4.5         3.5
-V7 and V8                                0.2         0.2
-M7 straps                                2.0         1.9
-V5 and V6                                0.6         0.6
-M6 straps                                2.5         2.6
-M5 straps of the bank                    6.6         6.9
-=======================================  ==========  ==========
+- The M6 pitch is stretched to about 10.93 um, so that a pair straddles the
+  middle of each bank row (VSS below, VDD above), and an M8 strap of each
+  net lies over the middle M6 strap of its net.
+- Each bank's whole current leaves the middle pair through the M7 straps
+  that cross it, so M7 straps (0.64 um, the widest a vertical M7 wire may
+  be) stand every 5.4 um for each net, which puts 25% of the M7 tracks under
+  straps against 13% before.
+- M8 and M9 carry power only. Straps wider than 1 um need 1 um beside a long
+  run, which the 2.0 um straps of run 15 broke, so they are 0.48 um straps
+  every 1.08 um for each net, which the kit spaces by 0.04 um.
 
-VSS drops more at M9 because its 24 pads meet fewer straps than the 25 VDD
-pads. The bank's M5 share lies at the ends of its straps fed from one side,
-since the last M6 strap crossed some 20 um short of a bank's edge. The grid
-follows from these shares:
+Laid into run 15's floorplan with the banks at 26.5 mW and the top's cells at
+the flow's power, this grid reads 9.96 mV (1.58%, VDD) and 9.08 mV (1.44%,
+VSS) at the worst bank node and 9.44 mV (1.50%) at the worst cell, against
+1.8% (grid study of run 21). Moving an M6 pair onto the row middles was worth
+about 9 mV at the south banks, and M7 every 5.4 um instead of 10.8 um about
+4 mV.
 
-- M8 and M9 carry power only, so their straps are as wide as the layers
-  allow (2.0 um) and every 5.4 um for each rail, 2.5 times the metal of each
-  rail before. A 16 um pad then meets three straps of its rail, so the
-  contact and M9 parts fall by about the same factor.
-- The M6 pairs stand every 10.7 um, so that a bank's M5 strap between two of
-  them is fed at both ends 10 um apart, which divides the M5 part by about
-  four, and no strap end lies more than 5 um beyond the last crossing.
-- The M7 straps are 0.64 um wide, the rule's widest for a vertical M7
-  wire (0.8 um broke it in run 17).
+The top's map (``make ir-map-top``) runs in OpenROAD on the stage's DEF, with
+the sign-off's feed of the banks' pins, and read every bank node of run 15
+within 0.7 to 2.8% above the sign-off. Its cells take one activity, so its
+worst cell reads 11% (VDD) and 18% (VSS) above the sign-off's. The bank's
+map still reads about a third of the bank's sign-off figure (0.30 against
+0.87 mV at 1x), probably for the same feed of the SRAMs' pins; this has not
+been checked. Only the sign-off's figure judges the budget.
 
-The flow's analysis reads 1.7 to 2.6 times less than the sign-off on the same
-layouts, so it serves to rank grids and find hot spots, and only the
-sign-off's figure judges the budget. The hot-spot stage (``flow/ir_fix.tcl``)
+The hot-spot stage (``flow/ir_fix.tcl``)
 cuts each level into windows (10.8 um in the bank, 21.6 um at the top) and
 treats a window as hot when an instance in it drops more than 80% of the
 level's budget at 1.25x. There it may add stripes of the layer's strap width
