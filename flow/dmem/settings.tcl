@@ -75,13 +75,14 @@ set m5_pitch 2.16
 set m5_offset 1.0
 # m6 pairs about every 10.9 um: the grid stage stretches the pitch to put a
 # pair across the middle of each bank row, where the sign-off's solver feeds each
-# of the bank's m5 straps. M7 at its widest, 0.64 um, every 5.4 um, since each
-# bank's whole current leaves its middle m6 pair through the m7 straps that cross it
+# of the bank's m5 straps. M7 at its widest, 0.64 um, every 10.8 um: every 5.4 um
+# took some 4 mV off the banks' drop, but the router then stopped with 12,304
+# violations, and 10,520 with the closer straps over the banks alone (run 22)
 set m6_width 0.288
 set m6_spacing 0.096
 set corridor_height 10.0
 set m7_width 0.64
-set m7_pitch 5.4
+set m7_pitch 10.8
 # m8 and m9 straps under 0.5 um wide, which the tech LEF spaces by 0.04 um;
 # straps over 1 um wide need 1 um beside a long run
 set upper_width 0.48
