@@ -77,7 +77,7 @@ set m5_offset 1.0
 # pair across the middle of each bank row, where the sign-off's solver feeds each
 # of the bank's m5 straps. M7 at its widest, 0.64 um, every 10.8 um: every 5.4 um
 # took some 4 mV off the banks' drop, but the router then stopped with 12,304
-# violations, and 10,520 with the closer straps over the banks alone (run 22)
+# violations, and 7,976 with the closer straps over the banks alone (run 22)
 set m6_width 0.288
 set m6_spacing 0.096
 set corridor_height 10.0
