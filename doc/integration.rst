@@ -84,7 +84,7 @@ Power
 The block is fed from bumps on a 50 um grid over the whole block, VDD and
 VSS alternating, each pad 16 um wide on the M9 straps of its rail. M8 and M9
 carry power only, as 0.48 um straps every 1.08 um for each rail, and M7 (every
-5.4 um) and the M6 pairs between the bus corridors, one across the middle of
+10.8 um) and the M6 pairs between the bus corridors, one across the middle of
 each bank row, reach the banks' M5 straps. The
 static IR drop budget is 3% at 1.25 times the power-virus power, shared as
 0.75% in the banks and 2.25% in the top. The specification's power grid

@@ -600,19 +600,24 @@ nodes at 1x (run 17). The grid follows from that feed:
   middle of each bank row (VSS below, VDD above), and an M8 strap of each
   net lies over the middle M6 strap of its net.
 - Each bank's whole current leaves the middle pair through the M7 straps
-  that cross it, so M7 straps (0.64 um, the widest a vertical M7 wire may
-  be) stand every 5.4 um for each net, which puts 25% of the M7 tracks under
-  straps against 13% before.
+  that cross it. M7 straps (0.64 um, the widest a vertical M7 wire may be)
+  stand every 10.8 um for each net. Every 5.4 um would take about 4 mV off
+  the banks' drop, but M7 is the only vertical signal layer over the banks,
+  and the router then stopped with 12,304 violations, and with the closer
+  straps over the banks alone with 7,976, against 3,549 on the grid of run 21
+  (run 22).
 - M8 and M9 carry power only. Straps wider than 1 um need 1 um beside a long
   run, which the 2.0 um straps of run 15 broke, so they are 0.48 um straps
   every 1.08 um for each net, which the kit spaces by 0.04 um.
 
-Laid into run 15's floorplan with the banks at 26.5 mW and the top's cells at
-the flow's power, this grid reads 9.96 mV (1.58%, VDD) and 9.08 mV (1.44%,
-VSS) at the worst bank node and 9.44 mV (1.50%) at the worst cell, against
-1.8% (grid study of run 21). Moving an M6 pair onto the row middles was worth
-about 9 mV at the south banks, and M7 every 5.4 um instead of 10.8 um about
-4 mV.
+In the grid study of run 22, on run 15's floorplan with the banks at 26.5 mW,
+the M6 pairs across the rows' middles with the fine M8 and M9 mesh read
+13.45 mV (2.13%, VDD) and 12.18 mV (1.93%, VSS) at the worst bank node with
+M7 every 10.8 um, and 9.47 mV (1.50%) and 8.54 mV (1.36%) with M7 every
+5.4 um, from the banks' current alone; the top's cells add about 0.25 mV
+there. Moving an M6 pair onto the row middles was worth about 9 mV at the
+south banks. The grid as built therefore still misses the 1.8% by some
+0.4% at 1x, and the drop that is left lies in M7.
 
 The top's map (``make ir-map-top``) runs in OpenROAD on the stage's DEF, with
 the sign-off's feed of the banks' pins, and read every bank node of run 15
