@@ -194,6 +194,42 @@ clock tree built.
      - 11,878 and 15,503 tracks
      - 1,632 and 4,118 router violations
      - 95,576 and 88,999 instances
+   * - 19 release 1.0
+     - both
+     - ``make signoff`` from a clean checkout of 4c0f531
+     - bank +32.9 (sign-off); top not timed (its SPEF refused)
+     - n/a
+     - bank +15.1 (FF)
+     - 11,652 tracks before repair
+     - bank SIGNOFF PASS; top 3,388 router violations, 528 judged markers, LVS 430 shorts, 163 opens
+     - 94,653 instances, 18,919 hold buffers
+   * - 20 top hold buffers
+     - top
+     - detailed route and global-route trials
+     - -159.9 (global routes)
+     - -10,453
+     - -3.2 (global routes)
+     - 7,010 hold buffers in the best trial
+     - 4,007 router violations
+     - 89,618 instances
+   * - 21 top, leaf-by-leaf chains
+     - top
+     - detailed route (eight passes), GDS, global-route trials
+     - -291.6 (global routes)
+     - n/a
+     - +2.4 (global routes)
+     - 14,309 tracks before repair
+     - 3,549 router violations
+     - 80,503 instances, 4,829 hold buffers
+   * - 22 top grid
+     - top
+     - three grids routed; sign-off's slack, slew and IR on one
+     - -219.9 (sign-off's extraction, M7 every 5.4 um); -281.5 (global routes, grid as built)
+     - -67,780
+     - -1.6 (FF)
+     - 13,891 tracks before repair (grid as built)
+     - 12,304, 7,976 and 4,723 router violations
+     - 80,312 instances, 4,712 hold buffers (grid as built)
 
 Records
 -------
@@ -227,3 +263,10 @@ Records
   flat timing and the project's own checks on the final netlists.
 - ``18_top_chain_drivers.rst``: routes with drivers for the return chain and
   slew repair on the global routes.
+- ``19_release_1_0.rst``: release 1.0, ``make signoff`` from a clean checkout.
+- ``20_top_hold_buffers.rst``: where the top's hold buffers come from, the
+  scan chains leaf by leaf, and padding of missed ends only.
+- ``21_top_leaf_chains.rst``: the top routed with those changes and the scan
+  inputs' false path, and the setup repair on the global routes taken back.
+- ``22_top_grid.rst``: why the flow's IR map read a third of the sign-off's,
+  the grid study, and three grids laid out.

@@ -7,35 +7,41 @@ stalls, a DMA port and AHB-Lite registers for BIST, ECC and statistics. It is
 built in ASAP7 at 900 MHz in two levels: the bank partition `dmem_bank`,
 placed eight times, and the top `dmem`.
 
-![Routed top, run 15](runs/dmem_routed_run15.png)
+![Routed top of release 1.0, run 19](runs/dmem_routed_run19.png)
 
-The bank partition is **signed off**: `signoff run signoff/dmem_bank.toml`
-passes all 28 checks in the func, bist and shift modes at SS, TT and FF, with
-the fix of review case S5 in its RTL and 15.1 ps of hold kept at FF for flat
-timing (run 16, commit e81723d, whose bank flow the later commits leave
-unchanged). The top is **not signed off**. Each column's merge of the return
-crossbar is now fenced beside its column, which took the router's violations
-from 21,201 (run 12) to 2,326 (run 15), and a denser grid halved the
-sign-off's IR drop to 3.7%. Its sign-off on that layout (run 17, SIGNOFF
-FAIL, 21 checks pass) passes the source, function, crossing, power, clock and
-hold checks, and fails on LVS (329 shorts, 2 opens), parasitics (2 nets),
-setup (-624 ps at SS on the return chain, whose wires crossed each bank with
-no repeater), slew (the banks' `bist_en` and 1,206 pins at SS), IR drop (3.7%
-against 1.8%), DRC (719 judged markers) and the routing check. Drivers beside
-the merge gates and slew repair on the global routes then brought the
-sign-off's setup to -77 ps and its slew misses to 113 pins, on a route with
-4,118 router violations (run 18). The top's figures come from the flow of
-commit acaa768 (runs 15 and 17) and commit 6075a4b (run 18). Release 1.0 has
-not been made.
+**Release 1.0 is commit `4c0f531`.** One `make signoff` from a clean
+checkout of it rebuilt both levels and ran the sign-off on each (run 19): the
+bank partition is **signed off** (`SIGNOFF PASS dmem_bank: 28 passed`) and the
+top is **not signed off** (`SIGNOFF FAIL dmem: 16 passed`). The bank passes
+every check in the func, bist and shift modes at SS, TT and FF, with setup
++32.9 ps at SS and 15.1 ps of hold kept at FF for flat timing, on the same
+layout as run 16. The top passes the source, function, placement, grid,
+crossing and macro checks. Its route is not clean (3,388 violations by the
+sign-off's count, 430 LVS shorts, 163 opens, 528 judged DRC markers), and
+the sign-off's own extraction of it wrote a SPEF with an empty net that its
+timer refused, so its timing, power and IR checks ended in errors. Of the own
+checks, the scan, reset and BIST simulations on the final netlists pass;
+flat timing (no top wires) and the top's floorplan check (one return
+register 0.4 um out of place) fail.
+
+After the release the top's flow changed (runs 20 to 22, not signed off):
+scan chains ordered leaf by leaf after the clock tree and hold padding of
+the ends that miss only took the routed top from 18,919 hold buffers (run
+19) to 4,829 (run 21); setup from the scan inputs is a false path in the
+functional and BIST modes, proved on the final netlists; the router stops
+after eight passes instead of at a time limit; and the power grid puts an
+M6 pair across each bank row's middle, where the sign-off feeds the banks'
+straps, with M7 twice as dense and a legal M8 and M9 mesh. The figures below
+name their runs.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off) | 16 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -624.1 ps at SS on the return chain (2,020 endpoints), hold met in every mode and corner (run 17); -77.0 ps on 42 endpoints with drivers for the chain (run 18); both on the sign-off's extraction of layouts with router violations | 17, 18 |
-| Crossings into and out of the banks (flat) | met at SS and FF | into the banks: setup +510.9 ps at SS, hold +10.1 ps at FF; out: setup +449.2 ps, hold +37.3 ps; top without wires, so `make flat-timing` fails (top-only hold -43.4 ps at SS) | 17 |
-| Top routing on M1 to M7 | no violation | 11,341 tracks of global overflow, 2,326 router violations (21,201 in run 12, 849,949 in run 07); LVS 329 shorts and 2 opens; DRC 719 judged markers (3,304 in run 13) | 15, 17 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: -219.9 ps at SS on the return chain to the DMA response entries (1,413 endpoints), `dma_wr_ready` -45.8 ps, hold -1.6 ps at FF on one slot input (sign-off's extraction, run 22, a layout with 12,304 router violations); -77.0 ps in run 18; release 1.0 not timed, its SPEF refused (run 19) | 18, 19, 22 |
+| Crossings into and out of the banks (flat) | met at SS and FF | into the banks: hold +11.6 ps at FF; out: hold +44.6 ps; top without wires, so `make flat-timing` fails (top-only hold -38.8 ps at SS) | 19 |
+| Top routing on M1 to M7 | no violation | release 1.0: 3,388 violations by the sign-off's count, LVS 430 shorts and 163 opens, 528 judged DRC markers (run 19); 3,549 router violations after eight passes (run 21); 4,723 on the grid as built (run 22) | 19, 21, 22 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -47,7 +53,7 @@ not been made.
 | Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.2%, bank 97.5% and 97.3% | 16, 17 |
 | Bank cells | 18,000 planned | 16,803 | 16 |
 | Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,768 | 11 |
-| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off); top 3.73% VDD and 3.69% VSS at the banks' terminals at 1x, against 1.8% (not met, sign-off); the flow's own analysis at 1.25x puts every bank within 3% with its own drop (0.94% to 1.53%) | 16, 17, 15 |
+| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off); top 3.73% VDD and 3.69% VSS at the banks at 1x, against 1.8% (not met, sign-off, run 17); the grid study puts a grid with M6 pairs across the bank rows' middles at about 2.1% without denser M7 | 16, 17, 22 |
 
 The bench figures come from the sign-off command's bench check, which runs
 the workload on the RTL. The run records are in [runs/](runs/runs.rst).
@@ -140,35 +146,54 @@ with a 10% derate, and their access power in the IR figures) is an estimate.
 `signoff/pending` lists every check that is not met, with its figure and
 cause. In short:
 
-- The top does not route cleanly: with each merge fenced beside its column
-  the router leaves 2,326 violations (run 15), most where the west strip's
-  buses enter the spine and the first column. Its sign-off therefore fails
-  LVS (329 shorts, 2 opens), DRC (719 judged markers), parasitics (2 nets)
-  and the routing check, and the flow cannot extract it.
-- Setup: the return chain missed by 624 ps at SS (run 17), since each
-  merge's gate drove the 80 um to the next across a bank, where no row gives
-  a repeater a place. With strong drivers beside the gates and slew repair on
-  the global routes the chain meets setup, and the sign-off reads -77.0 ps
-  (`dma_wr_addr[6]` into `u_arbiter.read_first_blocked`) and -39.6 ps at
-  `dma_wr_ready`, but those buffers crowd the routes (4,118 router
-  violations, run 18).
-- The top's IR drop is 3.73% (VDD) and 3.69% (VSS) at the banks' terminals,
-  against 1.8% (run 17); the flow's own analysis reads 3.5 times less on the
-  same layout, which is not yet explained.
-- Slew: the banks' `bist_en` (1.9 ns) and 1,206 pins at SS on the routed
-  wires (run 17), 113 pins with slew repair on the global routes (run 18);
-  the grid's 0.8 um M7 straps broke M7's width rule, and are 0.64 um since.
-- The record of the top's main figures is to be renewed by its next whole
-  run, since the layout of run 15 moved them.
-- Hold buffers: the routed top of run 15 carries about 24,000, most added by
-  the repair on the global routes, where the clock wires move the skew
-  between gated subtrees; repairing slew there first cut the route stage's
-  share from 16,742 to 4,483 (run 18).
-- Flat timing has no wires at the top; without them the crossings meet
-  timing both ways (into the banks hold +10.1 ps at FF).
+- The top does not route cleanly. Release 1.0's router stopped at its time
+  limit inside its ninth pass (3,388 violations by the sign-off's count, 430
+  LVS shorts, 163 opens, 528 judged DRC markers, run 19); run 21's stopped
+  after eight passes with 3,549. Most lie where the west strip's buses enter
+  the spine and in the channel beside column 1. The flow cannot extract such
+  a route, so the top has no SPEF or Liberty view and flat timing has no top
+  wires.
+- The sign-off's extraction of release 1.0's route wrote a SPEF that its
+  timer refused (an open net with an empty `*CONN`), so that run gave no
+  timing, power or IR figure for the top.
+- Setup: the return chain from the east banks through the four merges to
+  the DMA response entries in the west strip reads -291.6 ps at SS on the
+  global routes of run 21; its launching return registers are clocked 123 ps
+  after the entries. Run 18's sign-off read -77.0 ps on a layout where the
+  setup repair on the global routes held; with the scan inputs' false path
+  that repair is now taken back whole (run 21), and the top leaves setup to
+  the tree stage and the ECO stage.
+- IR drop: 3.73% (VDD) and 3.69% (VSS) at the banks at 1x (run 17), against
+  1.8%. The cause is found (the sign-off feeds each bank strap at its middle,
+  3.5 to 3.8 um from the south row's nearest M6 crossing), and the grid now
+  crosses both rows' middles; denser M7, which the grid study needs for 1.6%,
+  left the router over 10,000 violations (run 22), so M7 stays at 10.8 um.
+- Hold buffers: 4,829 in the routed top of run 21, against 11,619 (run 18)
+  and 18,919 (run 19); the ports' minimum delay of 0 and the early slot
+  capture gates keep most of the rest, short of the tenfold cut.
+- `dma_wr_addr` into `u_arbiter.read_first_blocked` (-77.0 ps in run 18) has
+  had no change of its own; its path carried six hold buffers.
+- One return register lay 0.4 um beyond the floorplan rule in release 1.0
+  (run 19); run 21's placement passes.
+- The top's record (`runs/signoff.csv`) keeps run 13's figures, since each
+  layout moves them until the top closes.
 - The core reset's immediate assertion beyond its synchronizer is listed
   with its reason in the crossing check, which does not verify it; the
   bench's `core_reset` run exercises it (the core reset alone in mid-traffic,
   and an access in the first cycle after its release).
-- Release 1.0 (one `make signoff` from a clean checkout) has not been run.
 - What the testbench does not check is listed in [tb/README.rst](tb/README.rst).
+
+Each pending row and its best figure:
+
+| Row | Best figure | Run |
+|---|---|---|
+| `dmem:routing` | 3,549 router violations after eight passes; release 1.0: 3,388 by the sign-off's count | 21, 19 |
+| `dmem:lvs` | 329 shorts and 2 opens; release 1.0: 430 shorts and 163 opens | 17, 19 |
+| `dmem:drc` | 528 judged markers in nine rules, none of them M7 width | 19 |
+| `dmem:parasitics` | 2 of 82,033 nets without full parasitics; release 1.0's SPEF was refused | 17, 19 |
+| `dmem:slack` | -77.0 ps at SS (run 18); -219.9 ps on the latest sign-off (run 22) | 18, 22 |
+| `dmem:electrical` | 94 pins over their slew at SS | 22 |
+| `dmem:ir` | 3.73% VDD and 3.69% VSS at 1x on the old grid; the grid study puts the built grid at about 2.1% | 17, 22 |
+| `dmem:record` | runs/signoff.csv keeps run 13's figures of the top | 19 |
+| `top_return_registers` | one register 0.37 um beyond the rule in release 1.0; run 21's placement passes | 19, 21 |
+| `flat_timing` | no top wires; into the banks hold +11.6 ps at FF, out of them +44.6 ps | 19 |
