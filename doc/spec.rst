@@ -685,7 +685,11 @@ onto the net ahead of its leaf buffer, which clocks the 288 capture
 registers of a slot about 25 ps before the mean, within the sign-off's port
 skew of 5% of the period (55.5 ps). Hold repair may use the kit's hold
 buffers (``HB1xp67`` to ``HB4xp67``), which hold more delay in one cell than
-the smallest buffer.
+the smallest buffer. It pads only the ends that miss its 5 ps margin: padding the ends
+that met it narrowly as well took some 6,000 buffers for 401 ends on the
+global routes of run 20. Setup is repaired at the tree stage and on the
+route's extraction, not on the global routes, where the repair could not keep
+hold and was taken back whole (run 21).
 
 The top's scan chains are stitched by placement before the tree is built.
 A shift between flip-flops on different leaves of the tree meets their skew
