@@ -64,7 +64,11 @@ cells in the routed layout                     80,503      84,848      83,502   
 hold buffers                                   4,829       7,800       6,940       4,712
 =============================================  ==========  ==========  ==========  ==========
 
-The figure in brackets is the router's passes: it stops early when its count
+.. image:: dmem_routed_run22.png
+   :width: 400
+
+The picture is the routed top on the grid as built. The figure in brackets
+is the router's rounds: it stops early when its count
 falls too slowly to close (``DRT-9910``). M7 is the only vertical signal
 layer over the banks, and straps every 5.4 um took a quarter of its tracks,
 so the top keeps M7 every 10.8 um ("built", commit 8520dea).
@@ -97,9 +101,34 @@ flow's global routes showed (run 21), 220 ps short at SS. The IR check needs
 the bank's own sign-off report in the trial folder, which that folder
 lacked, so it did not run.
 
+Sign-off IR of the grid as built
+--------------------------------
+
+``signoff run signoff/dmem.toml --only ir`` on the built layout, with the
+bank's sign-off report of run 19 beside it:
+
+================  ==========  ==========  ===========
+Node              run 17      built       of 1.8% (11.34 mV)
+================  ==========  ==========  ===========
+u_bank7, VDD      23.5 mV     14.23 mV    2.26%
+u_bank6, VDD      n/a         13.92 mV    2.21%
+u_bank5, VDD      n/a         12.90 mV    2.05%
+u_bank0, VDD      12.40 mV    8.57 mV     1.36%
+worst cell, VDD   9.11 mV     9.16 mV     1.45%
+================  ==========  ==========  ===========
+
+The drop at the worst bank fell from 3.73% to 2.26% and still misses 1.8%;
+the cells meet it. VSS reads 2.04% (12.86 mV at u_bank1) against 3.69% in
+run 17.
+
+A first run of the same check, with the bank's report copied from the
+release's folder while the trial's bank GDS differed from the release's in
+its date stamps only, priced every bank at 0 W (``power/instances.tsv``) and
+passed at 0.62% with no note; with the release's GDS copied as well the banks
+drew their 26.47 mW. That first figure is not used.
+
 Not done
 --------
 
-No whole sign-off was run on any layout of this run. The IR check of the
-built grid is in the next section if it finished before this record was
-written.
+No whole sign-off was run on any layout of this run, and the built layout's
+timing was read on its global routes only.

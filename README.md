@@ -31,8 +31,10 @@ the ends that miss only took the routed top from 18,919 hold buffers (run
 functional and BIST modes, proved on the final netlists; the router stops
 after eight passes instead of at a time limit; and the power grid puts an
 M6 pair across each bank row's middle, where the sign-off feeds the banks'
-straps, with M7 twice as dense and a legal M8 and M9 mesh. The figures below
-name their runs.
+straps, with a legal M8 and M9 mesh, which took the sign-off's drop at the
+worst bank from 3.73% to 2.26% against 1.8% (run 22). The top's latest
+sign-off figures, on trial layouts, are setup -219.9 ps at SS and 94 pins
+over their slew (run 22). The figures below name their runs.
 
 ## Targets and results
 
@@ -53,7 +55,7 @@ name their runs.
 | Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.2%, bank 97.5% and 97.3% | 16, 17 |
 | Bank cells | 18,000 planned | 16,803 | 16 |
 | Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,768 | 11 |
-| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off); top 3.73% VDD and 3.69% VSS at the banks at 1x, against 1.8% (not met, sign-off, run 17); the grid study puts a grid with M6 pairs across the bank rows' middles at about 2.1% without denser M7 | 16, 17, 22 |
+| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off); top 2.26% VDD at u_bank7, 2.04% VSS at u_bank1 and 1.45% at the cells at 1x on the grid with an M6 pair across each bank row's middle, against 1.8% (not met, sign-off, run 22); 3.73% on the old grid (run 17) | 16, 17, 22 |
 
 The bench figures come from the sign-off command's bench check, which runs
 the workload on the RTL. The run records are in [runs/](runs/runs.rst).
@@ -163,11 +165,12 @@ cause. In short:
   setup repair on the global routes held; with the scan inputs' false path
   that repair is now taken back whole (run 21), and the top leaves setup to
   the tree stage and the ECO stage.
-- IR drop: 3.73% (VDD) and 3.69% (VSS) at the banks at 1x (run 17), against
-  1.8%. The cause is found (the sign-off feeds each bank strap at its middle,
-  3.5 to 3.8 um from the south row's nearest M6 crossing), and the grid now
-  crosses both rows' middles; denser M7, which the grid study needs for 1.6%,
-  left the router over 10,000 violations (run 22), so M7 stays at 10.8 um.
+- IR drop: 2.26% (VDD) and 2.04% (VSS) at the worst bank at 1x on the grid as
+  built, against 1.8%, from 3.73% and 3.69% on the old grid (runs 22, 17). The cause was found (the
+  sign-off feeds each bank strap at its middle, 3.5 to 3.8 um from the south
+  row's nearest M6 crossing), and the grid now crosses both rows' middles;
+  denser M7, which the grid study needs for about 1.5%, left the router over
+  7,900 violations (run 22), so M7 stays at 10.8 um.
 - Hold buffers: 4,829 in the routed top of run 21, against 11,619 (run 18)
   and 18,919 (run 19); the ports' minimum delay of 0 and the early slot
   capture gates keep most of the rest, short of the tenfold cut.
@@ -193,7 +196,7 @@ Each pending row and its best figure:
 | `dmem:parasitics` | 2 of 82,033 nets without full parasitics; release 1.0's SPEF was refused | 17, 19 |
 | `dmem:slack` | -77.0 ps at SS (run 18); -219.9 ps on the latest sign-off (run 22) | 18, 22 |
 | `dmem:electrical` | 94 pins over their slew at SS | 22 |
-| `dmem:ir` | 3.73% VDD and 3.69% VSS at 1x on the old grid; the grid study puts the built grid at about 2.1% | 17, 22 |
+| `dmem:ir` | 2.26% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (3.73% and 3.69% on the old grid) | 22, 17 |
 | `dmem:record` | runs/signoff.csv keeps run 13's figures of the top | 19 |
 | `top_return_registers` | one register 0.37 um beyond the rule in release 1.0; run 21's placement passes | 19, 21 |
 | `flat_timing` | no top wires; into the banks hold +11.6 ps at FF, out of them +44.6 ps | 19 |
