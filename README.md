@@ -34,7 +34,9 @@ M6 pair across each bank row's middle, where the sign-off feeds the banks'
 straps, with a legal M8 and M9 mesh, which took the sign-off's drop at the
 worst bank from 3.73% to 2.26% against 1.8% (run 22). The top's latest
 sign-off figures, on trial layouts, are setup -219.9 ps at SS and 94 pins
-over their slew (run 22). The figures below name their runs.
+over their slew (run 22). The figures below name their runs: run 19 is
+release 1.0 (commit 4c0f531), run 21 the flow of commit ef3c8c1, and run
+22's grid as built the flow of commit 8520dea; each record names its own.
 
 ## Targets and results
 
