@@ -360,7 +360,7 @@ $(top)/3_scan_swap.odb: $(top)/stamps/scan_swap
 	$(call step,3_scan_swap,$(call top_pnr_cmd,flow/scan_swap.tcl))
 
 $(top)/stamps/global_place: $(top)/3_scan_swap.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) flow/dmem/global_place.tcl,$(call top_pnr_cmd,))
+	$(call stamp,$< $(TOP_FLOW) flow/dmem/global_place.tcl flow/dmem/slices.tcl,$(call top_pnr_cmd,))
 $(top)/4_global_place.odb: $(top)/stamps/global_place
 	$(call step,4_global_place,$(call top_pnr_cmd,flow/dmem/global_place.tcl))
 

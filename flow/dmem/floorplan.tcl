@@ -243,7 +243,7 @@ foreach {name parts} $fences {
 # Pins: slot controls and issue outputs west, beside the spine, with the store
 # data and byte enables spread along the whole edge, one stretch for each byte
 # of the three slots from byte 0 at the south end; returns east in the same
-# order; the rest south, near the west strip.
+# order, in two bands (below); the rest south, near the west strip.
 set spine_y [expr {$south_y + $bank_height + $spine / 2}]
 set control_pins [get_ports {slot*_valid slot*_store slot*_addr* slot*_tag* issue_*}]
 set_io_pin_constraint -pin_names $control_pins \
@@ -262,14 +262,42 @@ for {set byte 0} {$byte < 32} {incr byte} {
 }
 set_io_pin_constraint -pin_names [get_ports {ret*_valid ret*_tag* ret*_ecc}] \
   -region right:[expr {$spine_y - $control_pin_reach}]-[expr {$spine_y + $control_pin_reach}]
+
+# The return data leave in two bands beyond the banks' store pins, where the
+# return chains run over the rows (flow/dmem/slices.tcl), so that each chain
+# runs straight to its pin: the first 32 byte stretches along the south band,
+# the other 64 along the north band.
+set store_y {}
+foreach bank [lindex $bank_columns 0] {
+  foreach term [[$block findInst $bank] getITerms] {
+    foreach pattern {st_data* st_be* dma_data*} {
+      if {[string match $pattern [[$term getMTerm] getName]]} {
+        lassign [$term getAvgXY] ok x y
+        lappend store_y [expr {double($y) / $dbu}]
+      }
+    }
+  }
+}
+set store_y [lsort -real $store_y]
+set south_band [list [expr {$south_y + $slice_lane_margin}] [expr {[lindex $store_y 0] - $slice_lane_margin}]]
+set north_band [list [expr {[lindex $store_y end] + $slice_lane_margin}] [expr {$core_y1 - $slice_lane_margin}]]
 for {set byte 0} {$byte < 32} {incr byte} {
   foreach port {0 1 2} {
     set lane {}
     for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
       lappend lane ret${port}_data\[$bit\]
     }
-    set low [expr {(3 * $byte + $port) * $stretch}]
-    set_io_pin_constraint -pin_names [get_ports $lane] -region right:$low-[expr {$low + $stretch}]
+    set stretch_index [expr {3 * $byte + $port}]
+    if {$stretch_index < 32} {
+      lassign $south_band band_low band_high
+      set band_stretch [expr {($band_high - $band_low) / 32}]
+    } else {
+      lassign $north_band band_low band_high
+      set band_stretch [expr {($band_high - $band_low) / 64}]
+      incr stretch_index -32
+    }
+    set low [expr {$band_low + $stretch_index * $band_stretch}]
+    set_io_pin_constraint -pin_names [get_ports $lane] -region right:$low-[expr {$low + $band_stretch}]
   }
 }
 set south_pins {}

@@ -66,8 +66,19 @@ for {set column 0} {$column < [llength $bank_columns]} {incr column} {
   puts "global place: merge$column, [llength [$group getInsts]] instances"
 }
 
+if {$slice_placement} {
+  source flow/dmem/slices.tcl
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement {*}$global_place_options -density $place_density
+
+# the slices are legalized with the rest
+if {$slice_placement} {
+  dict for {name place} $slice_place {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

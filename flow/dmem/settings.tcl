@@ -44,11 +44,22 @@ set fence_output_cones {dma}
 set return_cells {u_return.g_bank[%d].}
 set return_reach 130.0
 # each column's merge with its banks' return registers fenced in the channel east of the
-# column, within the read data pins' reach of the spine and 4 um inside the floorplan
-# check's 130 um, so that legalization does not carry a register beyond it
+# column, as far from the spine as the read data pins reach (124 um) and 4 um inside
+# the floorplan check's 130 um, so that legalization does not carry a register beyond it
 set merge_cells {u_return.g_column[%d].u_merge}
-set merge_reach 120.0
+set merge_reach 126.0
 set merge_width 10.53
+# bit slices (flow/dmem/slices.tcl): return registers, merge gates and store
+# registers held at their bits' pin heights or lanes during global placement,
+# at these distances in um from the bank edge beside them
+set slice_placement 1
+set slice_register_x 0.3
+set slice_merge_x 2.2
+set slice_merge_step 2.0
+set slice_store_x 1.8
+set slice_store_step 1.6
+# lanes of the return chains end this far from a bank's edge or the store pins
+set slice_lane_margin 1.0
 # strong drivers after the merge gates whose wires cross a bank
 set merge_driver_cells {u_return.g_column*.u_merge.*}
 set merge_driver_buffer BUFx12f_ASAP7_75t_L
