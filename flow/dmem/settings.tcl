@@ -112,7 +112,11 @@ set scan_first_chain 32
 set scan_chain_limit 1000
 set scan_clocks {clk hclk}
 
-set place_density 0.6
+# Every store and dma write bit crosses from its south row copy to its north one
+# in the west strip, some 1,120 wires at the spine, where the arbiter's cells
+# stand densest. At 0.6 the router left 2,229 violations there, at 0.45 1,362
+# (run 23); 0.40 and 0.45 with sparser M5 straps routed no better globally.
+set place_density 0.45
 # placement by wire length alone: timing-driven placement buffered the buses
 # into some 45,000 repeaters, whose pins crowded the channels; repair after
 # placement buffers only what needs it
