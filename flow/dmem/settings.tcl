@@ -44,10 +44,13 @@ set fence_output_cones {dma}
 set return_cells {u_return.g_bank[%d].}
 set return_reach 130.0
 # each column's merge with its banks' return registers fenced in the channel east of the
-# column, as far from the spine as the read data pins reach (124 um) and 4 um inside
-# the floorplan check's 130 um, so that legalization does not carry a register beyond it
+# column, within the read data pins' reach of the spine and 4 um inside the floorplan
+# check's 130 um, so that legalization does not carry a register beyond it. The data
+# registers, held at their pins (flow/dmem/slices.tcl), may stand up to 4 um beyond it;
+# with the fence at the pins' reach the placer put tag and error registers 2 um beyond
+# the check's bound (run 23)
 set merge_cells {u_return.g_column[%d].u_merge}
-set merge_reach 126.0
+set merge_reach 120.0
 set merge_width 10.53
 # bit slices (flow/dmem/slices.tcl): return registers, merge gates and store
 # registers held at their bits' pin heights or lanes during global placement,
