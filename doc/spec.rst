@@ -475,12 +475,13 @@ west strip        41.3 wide    slot capture, arbiters, replay queue, busy
                                and DMA data; at its south end the DMA port
                                and response buffer, AHB slave, registers,
                                BIST and reset synchronizers
-spine             11.88 high   command buses with their repeaters, and the
-                               crossbar merges, which the placer puts where
-                               their two banks' return registers meet
-column channels   11.61 wide   bus repeaters, and the edge-5 return
-                               registers of the banks to their west
-east strip        10.96 wide   return port registers of edge 6
+spine             11.88 high   command buses with their repeaters
+column channels   11.61 wide   the edge-5 return registers of the banks to
+                               their west, the merge of that column, and bus
+                               repeaters
+east strip        10.96 wide   the merge of column 3 with its banks' return
+                               registers, and the return port registers of
+                               edge 6
 ================  ===========  =============================================
 
 The bank's core is sized from its synthesized cell area, with the scan
@@ -509,9 +510,14 @@ commands, results, clock, reset and test pins on M3 and M5. A bank's pins
 were first all on its spine edge, 20 pins per micron, which the top could not
 route (see Routing capacity of the top).
 
-The west pins (``slot*``, ``issue_*``) are spread along the west edge, the
-east pins (``ret*``) along the east edge, and the south pins along the south
-edge under the west strip. Partitions route on M1 to M5 and the top on M1 to
+The west pins (``slot*``, ``issue_*``) are spread along the west edge, one
+stretch for each byte of the three slots from byte 0 at the south end. The
+return data pins (``ret*_data``) lie along the east edge in the same byte
+order, in two bands beyond the banks' store pins: the first 32 stretches
+between the south row's outer edge and its lowest store pin, the other 64
+between the north row's highest store pin and its outer edge (see Bit
+slices). The return controls stand beside the spine, and the south pins lie
+along the south edge under the west strip. Partitions route on M1 to M5 and the top on M1 to
 M7. M8 and M9 carry power only. The bank grid has M1 and M2 rails and M5
 straps, which are its supply pins. The top joins them with M6 straps between
 the bus corridors, and M7, M8 and M9 form a mesh up to bumps on a 50 um grid,
@@ -561,18 +567,50 @@ columns 0 and 1 stood over the channel between columns 1 and 2 and drew four
 banks' return registers after them, so the read data of those banks ran along
 the spine, and the router ended with 21,201 violations there. Each merge is
 therefore fenced with its two banks' return registers in the channel east of
-its column, within 120 um of the banks' spine edges (run 14). Fencing a merge
+its column, as far from the banks' spine edges as their read data pins
+reach (run 14). Fencing a merge
 alone in a narrow box had raised the overflow (run 11); with its registers
 and the whole height of the read data pins, the router's count fell to 2,326
 (run 15). The chain's wires then cross the die as planned, 80 um from one
 merge's gate to the next, and these wires need repeaters, which repair before
 routing, going by estimates on M5, does not see (run 15).
 
+Bit slices
+~~~~~~~~~~
+
+Every bank of a row has its pins at the same heights, so a bus bit that
+starts at its pins' height runs straight along the row on M6. The global
+placement stage holds these cells at fixed places while it places the rest
+(``flow/dmem/slices.tcl``):
+
+- each return register beside its bank's read data pin;
+- each store and DMA write data register of edge 1, with the inverter after
+  it, on the west strip's east side at its bank pins' height;
+- each merge gate on a lane of its chain.
+
+The store and DMA write buses of a row take 1,120 of the M6 tracks over the
+121 um beside their pins, about two thirds. The return chains therefore run
+in lanes beyond them, over the 53 um between each row's store pins and its
+outer edge. The DMA lanes run over the south row, the nearer to the response
+buffer, with the port lanes of the 256 lowest return pins, so that each row
+carries 512 lanes; the return data pins lie in the same two bands, in lane
+order. Placed by wire length, the merges had gathered at both ends of their
+fences, and each column's 1,024 chain wires crowded two 40 um bands there
+(run 22). The capture registers are left to the placer: held at their slot
+pins or between the pins and their two copies, they took the hold repair's
+cells into the west strip and the global routes after repair overflowed more.
+
+The west strip carries the one crossing between the rows that the buses
+need. Every store and DMA write bit runs from its south copy's height to its
+north copy's, some 1,120 wires across the spine's height (run 23), where the
+arbiter's cells stand densest. The top is therefore placed at a density of
+0.45. The router's remaining violations lie there, in the strip from 20 to
+47 um and from 120 to 180 um (run 23).
+
 The reserves are 0.1 on M2 to M5 and 0.15 on M6 and M7. Without a reserve on
 M6 and M7 the global routes promised tracks that the straps' via arrays and
 the channels' pin access did not leave, and the router's count rose from
-pass to pass (run 14). The router's remaining violations lie where the west
-strip's buses enter the spine and the first column.
+pass to pass (run 14).
 
 Power grid and IR drop
 ----------------------
