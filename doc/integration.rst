@@ -32,6 +32,12 @@ returns in one cycle never carry the same tag. ``retR_ecc`` marks a line
 with an uncorrectable word; what the register file does with it is the core's
 choice.
 
+The return data pins lie on the east edge in two bands, from 3.2 to 56.2 um
+and from 307.7 to 360.8 um above the die's south edge, in byte order with
+the three ports interleaved, so that the return buses cross the block
+straight. The tags, valids and error flags stand within 40 um of the die's
+middle height. The register file's write ports should face these bands.
+
 DMA engine
 ----------
 
