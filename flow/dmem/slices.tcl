@@ -223,13 +223,22 @@ foreach inst [$slice_block getInsts] {
 }
 puts "slices: $stores store and dma data registers at their pins, with $followers inverters after them"
 
-# held on the grid of rows and sites while the rest is placed
+# Held on the grid of rows and sites while the rest is placed, each row taken
+# on the spine's side of its height: a return register at a read data pin
+# 124 um from the spine edge stands 0.06 um inside the floorplan check's bound.
 set site [expr {round($site_width * $slice_dbu)}]
 set row [expr {round($row_height * $slice_dbu)}]
+set spine_middle [expr {([[$south_inst getBBox] yMax] + [[$north_inst getBBox] yMin]) / 2}]
 dict for {name place} $slice_place {
   lassign $place x y
+  set y [expr {round($y * $slice_dbu)}]
+  if {$y < $spine_middle} {
+    set y [expr {($y + $row - 1) / $row * $row}]
+  } else {
+    set y [expr {$y / $row * $row}]
+  }
   set inst [$slice_block findInst $name]
-  $inst setLocation [expr {round($x * $slice_dbu) / $site * $site}] [expr {round($y * $slice_dbu) / $row * $row}]
+  $inst setLocation [expr {round($x * $slice_dbu) / $site * $site}] $y
   $inst setPlacementStatus FIRM
 }
 puts "slices: [dict size $slice_place] cells held"
