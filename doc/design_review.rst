@@ -9,7 +9,10 @@ rules before the arbitration RTL was written found three more (M1 to M3).
 The change of the floorplan after the first full pass (the banks' data pins
 on their side edges, one bus per bank row, and the return crossbar chained by
 column) had the same kind of review, given the requirements, the plan and a
-note of the change with the figures of its trial (C1 to C5). The table gives each failing case, its
+note of the change with the figures of its trial (C1 to C5). The placement
+of the return chains and store buses by bit slice, with the return data pins
+in two bands, was reviewed the same way, given the requirements, the
+floorplan section and the integration note (P1 to P6). The table gives each failing case, its
 severity, the fix that the specification now holds (or the reason for none),
 and the test or run that covers it. Test names are runs of the top-level
 testbench (``+test=NAME``) or directed cases in ``tests/cases``.
@@ -294,4 +297,61 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
        other sink, and the crossings are timed with propagated clocks at SS
        and FF by the flow, by flat timing and by the top's sign-off.
      - timing of run 12; flat timing; the top's sign-off (run 13)
-
+   * - P1
+     - Every store and DMA write bit runs from its south copy's height to its
+       north copy's inside the west strip, some 1,120 wires across the
+       spine's height. The strip's 40.7 um leave about 2,160 vertical tracks
+       there after the reserves and straps, and the crossing takes 52% of
+       them where the arbiter's cells stand densest, so a lower placement
+       density cannot remove the router's last violations.
+     - serious
+     - Not fixed. With the crossing at a third of the vertical tracks the
+       strip would need about 63 um, and the die about 389 um of width, which
+       the outline frozen at RTL freeze does not allow. The router's count
+       stays an open item with this cause.
+     - routes of run 23 (1,362 violations, all in the strip)
+   * - P2
+     - The DMA return from bank 6's outermost read data pin runs some 312 um
+       down its channel to the south lanes, three 81 um hops west and 72 um
+       to the response buffer, about 624 um and four merge gates in 1,076 ps;
+       the Manhattan distance between those ends is hardly shorter, so no
+       placement closes its setup (-250 to -320 ps on global routes).
+     - serious
+     - Not fixed. A register stage after the merge of column 2 would answer
+       DMA reads from columns 2 and 3 one cycle later, which keeps their
+       order since DMA reads are granted at least two cycles apart, but it
+       changes the DMA read latency, so it needs the interface
+       specification, the reference model and the testbench changed. The
+       top's setup stays an open item with this cause.
+     - timing of runs 23 and 24
+   * - P3
+     - A return register held at a read data pin 124 um from the spine edge
+       stands 129.94 um from the spine's middle. Held cells were snapped down
+       to a row, which in the south row moves them away from the spine, to
+       130.14 um, beyond the floorplan check's 130 um.
+     - minor
+     - Held cells now take the row on the spine's side of their height.
+     - ``make check-floorplan-top``
+   * - P4
+     - Within 84 um of the spine both side edges of a bank carry store pins,
+       and about 953 bus wires take some 94% of the M6 left over a row, so
+       IR straps added on M6 there would take the buses' tracks.
+     - minor
+     - Stated in the floorplan section; IR straps over the banks go on M7
+       to M9.
+     - global routes of run 23
+   * - P5
+     - The floorplan section gave the die as 365.9 x 363.4 um, but the
+       floorplan stage builds 365.958 x 362.880 um, and the bank 69.174 x
+       173.88 um, not 174.42 um.
+     - minor
+     - The section states the built outlines, within the frozen ones whose
+       areas the locked limits hold as ceilings.
+     - floorplan stage's report
+   * - P6
+     - The integration note gave the return pins' bands but not which bytes
+       and ports each holds, nor their layers, so a neighbour could not
+       place its write ports from it (byte 10 is split between the bands).
+     - minor
+     - A table gives each band's bytes and pin count, and the layers.
+     - pins of the floorplan stage (run 23)

@@ -32,11 +32,19 @@ returns in one cycle never carry the same tag. ``retR_ecc`` marks a line
 with an uncorrectable word; what the register file does with it is the core's
 choice.
 
-The return data pins lie on the east edge in two bands, from 3.2 to 56.2 um
-and from 307.7 to 360.8 um above the die's south edge, in byte order with
-the three ports interleaved, so that the return buses cross the block
-straight. The tags, valids and error flags stand within 40 um of the die's
-middle height. The register file's write ports should face these bands.
+The return data pins lie on the east edge in two bands, so that the return
+buses cross the block straight. Each band takes its bytes in order, with the
+three ports interleaved byte by byte (byte 0 of ports 0, 1 and 2, then byte
+1), each byte of a port in a stretch of its own. The pins are on M4 and M6.
+The tags, valids and error flags stand within 40 um of the die's middle
+height. The register file's write ports should face these bands.
+
+===========  ==================  ===========================================  ====
+Band         Height (um)         Bytes                                        Pins
+===========  ==================  ===========================================  ====
+south        3.2 to 56.2         0 to 9 of every port, 10 of ports 0 and 1    256
+north        307.7 to 360.8      10 of port 2, 11 to 31 of every port         512
+===========  ==================  ===========================================  ====
 
 DMA engine
 ----------

@@ -460,7 +460,7 @@ Unit                  Cells      Contents
 Floorplan
 ---------
 
-The die is 365.9 x 363.4 um. The eight banks stand in two rows of four. The
+The die is 365.96 x 362.88 um. The eight banks stand in two rows of four. The
 north row is placed R0 and the south row MX, so that each bank's spine edge
 and the logic beside it face the spine, the horizontal channel between the
 rows. Column c holds banks 2c (north) and 2c+1 (south), which the return
@@ -589,7 +589,10 @@ placement stage holds these cells at fixed places while it places the rest
 - each merge gate on a lane of its chain.
 
 The store and DMA write buses of a row take 1,120 of the M6 tracks over the
-121 um beside their pins, about two thirds. The return chains therefore run
+121 um beside their pins, about two thirds, and within 84 um of the spine,
+where both side edges carry their pins, about 953 wires take some 94% of the
+M6 left after the straps and the reserve (review case P4). Straps added
+there for IR would take tracks that the buses need. The return chains therefore run
 in lanes beyond them, over the 53 um between each row's store pins and its
 outer edge. The DMA lanes run over the south row, the nearer to the response
 buffer, with the port lanes of the 256 lowest return pins, so that each row
@@ -802,4 +805,6 @@ die    365.90 x 363.42 (aspect 0.99)   eight banks in two rows of four, 11.61 um
 
 The die is 5.5 um wider than at the first freeze (360.45 um), since the west
 strip is sized from its logic and now holds the second copy of the edge-1
-data registers.
+data registers. The floorplan stages build the bank at 69.174 x 173.88 um
+and the die at 365.958 x 362.880 um, within these outlines, whose areas the
+locked limits hold as ceilings.
