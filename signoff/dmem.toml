@@ -87,6 +87,13 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so scan drives the resets straight from the pins"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan_in only shifts the chains: in the functional and BIST modes scan_en is held low, so every scan flip-flop takes D, and the scan inputs reach only SI pins, at the top and inside each bank (make check-scan-inputs, on the final netlists of both levels); their setup is a false path there"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.xfer_req"]
 reason = "request level of the register crossing, into the core clock"
