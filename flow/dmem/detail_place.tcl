@@ -55,7 +55,26 @@ repair_timing -setup
 puts "detail place: [expr {[llength [$block getInsts]] - $start_cells}] cells added by the repairs"
 
 detailed_placement
+
+# The wire length pass moves a cell to the best place for its nets, and took one
+# of bank 5's tag registers 36 um along the spine, beyond the return registers'
+# reach (run 24), so the return registers keep their legal places through it
+set return_prefixes [lmap bank [concat {*}$bank_columns] {format $return_cells [string range $bank 6 end]}]
+set held {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach prefix $return_prefixes {
+    if {[string equal -length [string length $prefix] $prefix $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
 improve_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "detail place: [llength $held] return registers held through the wire length pass"
 check_placement -verbose
 global_connect
 check_power_grid -net VDD
