@@ -39,6 +39,86 @@ foreach group [$block getGroups] {
   puts "global place: fence [$group getName], $members instances"
 }
 
+# arbitration core: the data registers and the logic that only feeds them leave the arbiter's fence
+set dbu [$block getDbUnitsPerMicron]
+set west_group [$block findGroup west]
+set data [dict create]
+foreach inst [$west_group getInsts] {
+  if {[has_prefix [$inst getName] $arbiter_data_cells]} {
+    dict set data [$inst getName] 1
+  }
+}
+for {set level 0} {$level < 4} {incr level} {
+  foreach inst [$west_group getInsts] {
+    if {[dict exists $data [$inst getName]] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set loads 0
+    set others 0
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set net [$term getNet]
+      incr others [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          if {[dict exists $data [[$load getInst] getName]]} {
+            incr loads
+          } else {
+            incr others
+          }
+        }
+      }
+    }
+    if {$loads && !$others} {
+      dict set data [$inst getName] 1
+    }
+  }
+}
+set west_box [lindex [[$west_group getRegion] getBoundaries] 0]
+set x1 [$west_box xMin]
+set y1 [$west_box yMin]
+set x2 [$west_box xMax]
+set y2 [$west_box yMax]
+set core_area 0.0
+set data_area 0.0
+set core_insts {}
+set data_insts {}
+foreach inst [$west_group getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[dict exists $data [$inst getName]]} {
+    lappend data_insts $inst
+    set data_area [expr {$data_area + $area}]
+  } else {
+    lappend core_insts $inst
+    set core_area [expr {$core_area + $area}]
+  }
+  $west_group removeInst $inst
+}
+set west_region [$west_group getRegion]
+odb::dbGroup_destroy $west_group
+odb::dbRegion_destroy $west_region
+lassign [lindex $bank_columns 0] north_bank south_bank
+set spine_middle [expr {([[[$block findInst $south_bank] getBBox] yMax] + [[[$block findInst $north_bank] getBBox] yMin]) / 2}]
+set core_x2 [expr {$x2 - round($arbiter_core_clearance * $dbu)}]
+set core_width [expr {double($core_x2 - $x1) / $dbu}]
+set core_height [expr {$core_area / $arbiter_core_utilization / $core_width}]
+set core_y1 [expr {max($y1, $spine_middle - round($core_height / 2 * $dbu))}]
+set core_y2 [expr {min($y2, $core_y1 + round($core_height * $dbu))}]
+foreach {name box insts} [list arbiter_data [list $x1 $y1 $x2 $y2] $data_insts arbiter_core [list $x1 $core_y1 $core_x2 $core_y2] $core_insts] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
+puts [format "global place: arbitration core %.0f um2 in %.1f x %.1f um, %d data cells (%.0f um2) over the strip" \
+  $core_area $core_width [expr {double($core_y2 - $core_y1) / $dbu}] [dict size $data] $data_area]
+
 # each column's merge and its banks' return registers in the channel east of the column, along
 # the banks' read data pins, so that no merge drifts east along the chain towards the return ports
 set dbu [$block getDbUnitsPerMicron]

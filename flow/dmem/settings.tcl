@@ -39,6 +39,13 @@ set fences {west arbiter south {south dma} east east}
 set fence_cones {arbiter south}
 # and of these the logic behind the registers, up to the ports
 set fence_output_cones {dma}
+# The arbitration core (the arbiter's fence less its data registers and their input logic)
+# in a box at the spine's height on the strip's west side: spread over the whole strip, the
+# grant-to-replay loop ran 130 um up and down it four times (run 24). The data registers
+# keep the whole strip, where their slices hold them.
+set arbiter_data_cells {u_arbiter.g_st_data u_arbiter.g_cap_data u_arbiter.dma_data}
+set arbiter_core_utilization 0.55
+set arbiter_core_clearance 12.0
 # each bank's return registers, by name, checked within this distance of the
 # spine and beside the bank, whose read data pins run up its east edge
 set return_cells {u_return.g_bank[%d].}
