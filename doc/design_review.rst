@@ -308,8 +308,11 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
      - Not fixed. With the crossing at a third of the vertical tracks the
        strip would need about 63 um, and the die about 389 um of width, which
        the outline frozen at RTL freeze does not allow. The router's count
-       stays an open item with this cause.
-     - routes of run 23 (1,362 violations, all in the strip)
+       stays an open item with this cause. The arbitration core's own box
+       leaves the strip's 12 um beside the banks to the copies and the
+       crossing, and took the router's count from 2,579 to 442 (run 25).
+     - routes of runs 23 (1,362 violations, all in the strip), 24 (2,579)
+       and 25 (442)
    * - P2
      - The DMA return from bank 6's outermost read data pin runs some 312 um
        down its channel to the south lanes, three 81 um hops west and 72 um

@@ -607,8 +607,24 @@ The west strip carries the one crossing between the rows that the buses
 need. Every store and DMA write bit runs from its south copy's height to its
 north copy's, some 1,120 wires across the spine's height (run 23), where the
 arbiter's cells stand densest. The top is therefore placed at a density of
-0.45. The router's remaining violations lie there, in the strip from 20 to
+0.45. The router's remaining violations lay there, in the strip from 20 to
 47 um and from 120 to 180 um (run 23).
+
+Spread over the whole strip, the arbiter put its grant-to-replay loop
+through some 130 um of the strip's height four times, and that loop missed
+setup by 171.5 ps (run 24). The arbitration core, which is the arbiter's
+fence less the data registers of edges 0 and 1 and the logic that feeds
+only them, therefore has a box of its own, sized for 0.55 utilization
+(3,037 um2 in 28.7 x 192.3 um) and centred on the spine, on the strip's west
+side with 12 um left clear beside the banks. The data registers keep the
+whole strip, where the bit slices hold the copies. On the global routes
+setup went from -339.6 to -127.9 ps and the overflow from 3,001 to 1,909
+tracks before repair, and the router's count fell from 2,579 to 442, which
+now lie inside the box at the spine's height (run 25).
+
+Legalization moves the return registers only a little, but the wire length
+pass after it can carry one far along the spine (35.4 um in run 24), so the
+return registers are held in their legal places through that pass.
 
 The reserves are 0.1 on M2 to M5 and 0.15 on M6 and M7. Without a reserve on
 M6 and M7 the global routes promised tracks that the straps' via arrays and

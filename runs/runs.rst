@@ -230,6 +230,24 @@ clock tree built.
      - 13,891 tracks before repair (grid as built)
      - 12,304, 7,976 and 4,723 router violations
      - 80,312 instances, 4,712 hold buffers (grid as built)
+   * - 23 top bit slices
+     - top
+     - global-route trials, three routed
+     - -317 (global routes, density 0.45)
+     - n/a
+     - n/a
+     - 2,160 tracks before repair (density 0.45)
+     - 1,362 router violations (density 0.45)
+     - 6,344 hold buffers (density 0.45)
+   * - 24 sign-off of the bit slices
+     - both
+     - GDS at both levels, whole sign-off of each, own checks
+     - -171.5 (sign-off's extraction)
+     - -18,380
+     - -0.1 (FF)
+     - 3,001 tracks before repair
+     - 2,579 router violations
+     - 82,674 instances, 6,491 hold buffers
 
 Records
 -------
@@ -270,3 +288,8 @@ Records
   inputs' false path, and the setup repair on the global routes taken back.
 - ``22_top_grid.rst``: why the flow's IR map read a third of the sign-off's,
   the grid study, and three grids laid out.
+- ``23_top_bit_slices.rst``: the return chains and store buses placed by bit
+  slice, the return pins in two bands, and the west strip's crossing.
+- ``24_top_signoff.rst``: ``make signoff`` on the bit-sliced top, where the
+  store buses leave the west strip, and the return registers held through the
+  wire length pass.
