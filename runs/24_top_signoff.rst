@@ -67,6 +67,12 @@ routed top of 82,674 cells (4,712 in run 22).
 .. image:: dmem_routed_run24.png
    :width: 400
 
+.. image:: dmem_congestion_run24.png
+   :width: 400
+
+The second picture is the congestion after repair, red at 32 tracks over
+in a 2 um pixel.
+
 Sign-off of the top
 -------------------
 

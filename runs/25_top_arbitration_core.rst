@@ -62,6 +62,9 @@ the ECO stage made no repair and the top has no SPEF view.
 .. image:: dmem_congestion_run25.png
    :width: 400
 
+The congestion picture is after repair, red at 22 tracks over in a 2 um
+pixel.
+
 Sign-off
 --------
 

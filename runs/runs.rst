@@ -248,6 +248,15 @@ clock tree built.
      - 3,001 tracks before repair
      - 2,579 router violations
      - 82,674 instances, 6,491 hold buffers
+   * - 25 top arbitration core
+     - top
+     - GDS, own checks, whole sign-off of the top
+     - -127.9 (global routes)
+     - -4,370 (global routes)
+     - -3.2 (global routes, after repair)
+     - 1,909 tracks before repair
+     - 442 router violations
+     - 79,841 instances, 5,614 hold buffers
 
 Records
 -------
@@ -293,3 +302,5 @@ Records
 - ``24_top_signoff.rst``: ``make signoff`` on the bit-sliced top, where the
   store buses leave the west strip, and the return registers held through the
   wire length pass.
+- ``25_top_arbitration_core.rst``: the arbitration core in its own box at the
+  spine's height.
