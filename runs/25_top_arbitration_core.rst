@@ -53,6 +53,19 @@ pins enter the box:
   16 at ( 33.25 164.34 ) - ( 34.26 165.44 ): more nets than tracks
   Cells under those on the low layers: 9 AO32x1_ASAP7_75t_L, 7 SDFHx1_ASAP7_75t_L, 5 AO221x1_ASAP7_75t_L, ...
 
+Two neighbours of the box were judged on their global routes:
+
+===================================================  ===========  ===========  ==========
+Box                                                  over before  over after   setup on
+                                                     repair       repair       the routes
+===================================================  ===========  ===========  ==========
+0.55, 12 um clear (this run): 28.7 x 192.3 um        1,909        2,882        -127.9 ps
+0.45, 12 um clear: 28.7 x 235.0 um                   1,920        2,173        -282.2 ps
+0.55, 16 um clear: 24.7 x 223.4 um                   3,691        3,490        -156.7 ps
+===================================================  ===========  ===========  ==========
+
+Neither was better on both counts, so the box stays as it is.
+
 The flow's extraction still refused the route (145 faults of the layout), so
 the ECO stage made no repair and the top has no SPEF view.
 
