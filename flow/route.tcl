@@ -73,6 +73,12 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 check_antennas
 
 detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1 {*}$detail_route_options
+
+# a second call starts from the first one's wires with its cost schedule afresh
+if {[info exists detail_route_again_options] && [detailed_route_num_drvs] > 0} {
+  puts "route: [detailed_route_num_drvs] violations left, routing again from these wires"
+  detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1 {*}$detail_route_again_options
+}
 check_placement
 global_connect
 

@@ -184,5 +184,8 @@ set route_adjustment 0.1
 set route_layer_adjustments {M6 0.15 M7 0.15}
 set global_route_options {-allow_congestion}
 set detail_route_options {-droute_end_iter 8}
+# From the first call's wires a second call of eight passes took run 25's route from
+# 442 violations to 6; on a far worse trial route of run 23 it had doubled them
+set detail_route_again_options {-droute_end_iter 8}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
