@@ -92,8 +92,27 @@ global_connect
 write_db $results/8_eco.odb
 write_def $results/8_eco.def
 
+# The repair is taken back when its route leaves more violations than the one it started
+# from, or cannot be extracted: on run 25's route it moved the cells of 4,690 nets, and
+# their new wires left 16,304 violations
+set route_violations 0
+set report [open $results/reports/route_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr route_violations
+  }
+}
+close $report
+set eco_violations [detailed_route_num_drvs]
 file delete $results/8_eco.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {$eco_violations > $route_violations
+    || [catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+  puts "eco: the repair's route left $eco_violations violations against the route's $route_violations, so the repair is taken back"
+  foreach suffix {odb def spef} {
+    file copy -force $results/8_route.$suffix $results/8_eco.$suffix
+  }
+  exit 0
+}
 write_spef $results/8_eco.spef
 read_spef -corner slow $results/8_eco.spef
 read_spef -corner fast $results/8_eco.spef
