@@ -86,6 +86,7 @@ Step                       Result  Time (s)  Note
 =========================  ======  ========  ===============================================
 ``layout-bank``            pass    67        built in run 24's folder, repeated here
 ``layout-top``             FAIL    1,322     GDS written; the SPEF view failed (``RCX-0577``)
+``signoff-bank``           pass    2,767     ``SIGNOFF PASS dmem_bank: 28 passed``
 ``flat-timing``            FAIL    142       no extracted wires for the top
 ``check-floorplan``        pass    6
 ``check-floorplan-top``    pass    24        every return register within the rule
@@ -101,7 +102,32 @@ Flat timing without the top's wires meets hold across the crossings (into
 the banks +14.8 ps at FF, out of them +32.6 ps), and the top's own paths
 miss hold by up to 25.1 ps at SS for want of their wire delay.
 
-The sign-off command on the top passed lock, size, design, structure,
-bench, coverage, equivalence, crossings, rtl and gate-level simulation
-in its first 16 minutes; its layout, timing, IR and physical checks had
-not reported when this record was written.
+The bank's sign-off, repeated beside the top's layout, passed again
+(``SIGNOFF PASS dmem_bank: 28 passed``; the lock check was reported not
+applicable in the trial folder, and it passed in run 24 and in CI). The top's sign-off
+passed size, design, structure, bench, coverage, equivalence, crossings, rtl,
+gate-level simulation, mutants, placement, grid, macros, power and corners,
+and failed these, against run 24:
+
+==============  ==================================  ==================================
+Check           run 24                              run 25
+==============  ==================================  ==================================
+slack           setup -171.5 ps (599 endpoints,     setup -84.5 ps (47 endpoints,
+                -18.38 ns), ``dma_wr_ready``        -0.63 ns) in func and bist; hold,
+                -46.8 ps, hold -0.1 ps              outputs and shift met
+electrical      215 pins over their slew at SS,     102 pins at SS, 31 at FF, worst
+                worst 0.626 ns                      0.555 ns; one output 25.8 fF
+                                                    against 23.04 fF
+lvs             272 shorts, 5 opens                 65 shorts, 2 opens
+parasitics      5 nets without full parasitics      2 nets
+drc             565 judged markers in nine rules    109 in nine rules
+==============  ==================================  ==================================
+
+::
+
+  fail setup/func/SS: -0.084458 ns (at least 0), u_arbiter.cap_tag_low[20]$_DFF_P_/QN
+    to u_arbiter.inject_used$_SDFF_PP0_/D; 47 of 31303 endpoints miss, by 0.6325 ns in all
+
+The slew misses are the capture registers' wires to their row copies, as in
+run 24. The DRC markers and the router's violations lie in the same place,
+in the west strip beside the spine.

@@ -7,7 +7,7 @@ stalls, a DMA port and AHB-Lite registers for BIST, ECC and statistics. It is
 built in ASAP7 at 900 MHz in two levels: the bank partition `dmem_bank`,
 placed eight times, and the top `dmem`.
 
-![Routed top of run 24 (commit 844fe58)](runs/dmem_routed_run24.png)
+![Routed top of run 25 (commit 3b62f75)](runs/dmem_routed_run25.png)
 
 **Release 1.0 is commit `4c0f531`.** One `make signoff` from a clean
 checkout of it rebuilt both levels and ran the sign-off on each (run 19): the
@@ -24,34 +24,33 @@ checks, the scan, reset and BIST simulations on the final netlists pass;
 flat timing (no top wires) and the top's floorplan check (one return
 register 0.4 um out of place) fail.
 
-After the release the top's flow changed (runs 20 to 24): scan chains
+After the release the top's flow changed (runs 20 to 26): scan chains
 ordered leaf by leaf after the clock tree, hold padding of the ends that miss
 only, setup from the scan inputs as a false path in the functional and BIST
 modes (proved on the final netlists), a router that stops after eight
 passes, a power grid with an M6 pair across each bank row's middle, and the
 return chains and store buses placed by bit slice with the return pins in
-two bands (run 23). The latest whole run, `make signoff` on commit `844fe58`
-(run 24), signed the bank off again (`SIGNOFF PASS dmem_bank: 29 passed`).
-The top is **not signed off**: the router left 2,579 violations in the west
-strip where the store buses leave it, the flow could not extract that route,
-and the sign-off's own extraction of it read setup -171.5 ps at SS on the
-grant-to-replay loop, whose path ran up and down the strip. Two changes
-followed it. The return registers are held through the wire length pass
-after legalization (commit `9c5a2a4`), which had moved one of them out of
-place. The arbiter's logic, less its data registers, is placed in a box at
-the spine's height clear of the banks (commit `3b62f75`): on the global
-routes setup went from -339.6 to -127.9 ps, and the router's count from
-2,579 to 442 (run 25). Each figure
-below names its run, and each run record its commit.
+two bands (run 23). `make signoff` on commit `844fe58` (run 24) signed the
+bank off again (`SIGNOFF PASS dmem_bank: 29 passed`); the top's router left
+2,579 violations in the west strip and its sign-off read setup -171.5 ps on
+the grant-to-replay loop. With the arbiter's logic, less its data
+registers, placed in its own box at the spine's height (commit `3b62f75`,
+run 25) the router left 442 violations and the sign-off read setup -84.5 ps
+(47 endpoints), with hold met, and the top's floorplan check passes. A
+second router call from the first call's wires (commit `0fb2309`, run 26)
+took that route to 6 violations, the first top route that the flow can
+extract; its ECO repair still moves too much and is taken back (commit
+`c094236`). The top is **not signed off**. Each figure below names its run,
+and each run record its commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in run 24) | 16, 24 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: -171.5 ps at SS on the grant-to-replay loop (599 endpoints), `dma_wr_ready` -46.8 ps, hold -0.1 ps at FF on one slot input (sign-off's extraction of a route with 2,579 violations, run 24); -77.0 ps in run 18 | 18, 24 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -84.5 ps at SS in func and bist (47 endpoints, -0.63 ns), hold and output budgets met (sign-off's extraction of a route with 442 violations, run 25); -171.5 ps in run 24 | 24, 25 |
 | Crossings into and out of the banks (flat) | met at SS and FF | into the banks: hold +12.9 ps at FF; out: hold +46.0 ps; top without wires, so `make flat-timing` fails (top-only hold -32.8 ps at SS) | 24 |
-| Top routing on M1 to M7 | no violation | 2,579 router violations, LVS 272 shorts and 5 opens, 565 judged DRC markers (run 24); 442 router violations with the arbitration core box (run 25); release 1.0: 3,388 by the sign-off's count (run 19) | 19, 24, 25 |
+| Top routing on M1 to M7 | no violation | 6 router violations after a second call, shorts at three banks' M5 pins (run 26, not signed off); 442, LVS 65 shorts and 2 opens, 109 judged DRC markers (run 25); 2,579 (run 24) | 24, 25, 26 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -156,33 +155,28 @@ with a 10% derate, and their access power in the IR figures) is an estimate.
 `signoff/pending` lists every check that is not met, with its figure and
 cause. In short:
 
-- The top does not route cleanly. In run 24 the router left 2,579
-  violations (LVS 272 shorts and 5 opens, 565 judged DRC markers), nearly
-  all in the west strip beside banks 0 and 1, where the store and DMA write
-  buses leave the strip and every store bit crosses from its capture
-  register to both row copies. With the arbitration core in its own box the
-  count fell to 442 (run 25), most of them inside that box at the spine's
-  height. The flow cannot extract a route with shorts, so the ECO stage makes
-  no repair, the top has no SPEF or Liberty view and flat timing has no top
-  wires.
-- Setup: the grant-to-replay loop read -171.5 ps at SS in run 24's sign-off,
-  its path running up and down the west strip; with the arbitration core box
-  the global routes read -127.9 ps instead of -339.6 ps (run 25).
-  `dma_wr_ready` misses its output budget by 46.8 ps (run 24).
-- Slew: 215 pins over their limit at SS, worst 0.626 ns at the store copies'
-  inputs, on the capture-to-copy wires across the west strip (run 24).
+- The top does not route cleanly. The router left 2,579 violations in run
+  24, nearly all in the west strip where the store and DMA write buses leave
+  it, 442 with the arbitration core in its own box (run 25), and 6 after a
+  second call from those wires (run 26), all shorts between a top wire's end
+  and a north bank's blockage beside an M5 pin on its spine edge. The route
+  of run 26 is the first that the flow extracts; its ECO repair moved the
+  cells of 4,690 nets, whose new wires left 16,304 violations, so the repair
+  is taken back, and run 26 was not signed off.
+- Setup: -84.5 ps at SS on 47 endpoints in run 25's sign-off (-171.5 ps on
+  the grant-to-replay loop in run 24). The ECO stage, which should close it
+  on the extracted wires, must first move far fewer cells.
+- Slew: 102 pins over their limit at SS, worst 0.555 ns at the store copies'
+  inputs, on the capture-to-copy wires across the west strip (run 25).
 - IR drop: 2.26% (VDD) and 2.04% (VSS) at the worst bank at 1x on the grid as
   built, against 1.8%, from 3.73% and 3.69% on the old grid (runs 22, 17). The
   sign-off feeds each bank strap at its middle, and the grid crosses both
   rows' middles; denser M7, which the grid study needs for about 1.5%, left
   the router over 7,900 violations (run 22), so M7 stays at 10.8 um.
-- Hold buffers: 6,491 in the routed top of run 24 and 4,829 in run 21,
-  against 18,919 in release 1.0; the return registers now beside the banks'
+- Hold buffers: 5,614 in the routed top of run 25 and 6,491 in run 24,
+  against 18,919 in release 1.0; the return registers beside the banks'
   pins and the early slot capture gates keep most of them, short of the
   tenfold cut.
-- The top's floorplan check failed on one return register in run 24, moved
-  by the wire length pass after legalization; it passes with that register
-  held (commit `9c5a2a4`).
 - The top's record (`runs/signoff.csv`) keeps run 13's figures, since each
   layout moves them until the top closes.
 - The core reset's immediate assertion beyond its synchronizer is listed
@@ -195,13 +189,12 @@ Each pending row and its best figure:
 
 | Row | Best figure | Run |
 |---|---|---|
-| `dmem:routing` | 442 router violations with the arbitration core box; 2,579 in run 24's whole run; release 1.0: 3,388 by the sign-off's count | 25, 24, 19 |
-| `dmem:lvs` | 272 shorts and 5 opens; release 1.0: 430 shorts and 163 opens | 24, 19 |
-| `dmem:drc` | 528 judged markers in nine rules (release 1.0); 565 in run 24 | 19, 24 |
-| `dmem:parasitics` | 5 of 72,362 nets without full parasitics | 24 |
-| `dmem:slack` | -77.0 ps at SS (run 18); -171.5 ps on the latest whole run (run 24) | 18, 24 |
-| `dmem:electrical` | 94 pins over their slew at SS (run 22); 215 in run 24 | 22, 24 |
+| `dmem:routing` | 6 router violations (run 26, not signed off); 442 in run 25's whole run; 2,579 in run 24 | 26, 25, 24 |
+| `dmem:lvs` | 65 shorts and 2 opens; release 1.0: 430 shorts and 163 opens | 25, 19 |
+| `dmem:drc` | 109 judged markers in nine rules | 25 |
+| `dmem:parasitics` | 2 of 69,526 nets without full parasitics; the flow extracts run 26's route | 25, 26 |
+| `dmem:slack` | -77.0 ps at SS (run 18); -84.5 ps on 47 endpoints in the latest whole run | 18, 25 |
+| `dmem:electrical` | 94 pins over their slew at SS (run 22); 102 in run 25 | 22, 25 |
 | `dmem:ir` | 2.26% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (3.73% and 3.69% on the old grid) | 22, 17 |
 | `dmem:record` | runs/signoff.csv keeps run 13's figures of the top | 19 |
-| `top_return_registers` | one register 35.4 um out of place in run 24; the check passes on the placements of commits 9c5a2a4 and 3b62f75 | 24, 25 |
 | `flat_timing` | no top wires; into the banks hold +12.9 ps at FF, out of them +46.0 ps | 24 |
