@@ -46,9 +46,29 @@ takes such a repair back and passes the route on with its extraction
 The repair must move far fewer cells before it can serve the top; that is
 still open.
 
-VIEWS_AND_FLAT
+Views and flat timing
+---------------------
+
+With the route extracted, ``make views-top`` wrote the top's SPEF at SS, TT
+and FF and its Liberty views for the first time, and ``make flat-timing``
+ran with the top's extracted wires and the banks' in every mode:
+
+=======  ======  =========  =========  ========  ========  ==========  ==========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Into banks  Out of
+                 (ps)       (ps)       (ps)      (ps)      hold (ps)   banks hold
+=======  ======  =========  =========  ========  ========  ==========  ==========
+func     SS      -132.7     -1,826.0   -9.4      -41.7     +163.8      +39.7
+func     FF      +146.1     0          -11.3     -662.9    +88.8       +11.4
+=======  ======  =========  =========  ========  ========  ==========  ==========
+
+The bist and shift modes read the same hold figures, and bist the same
+setup. Every path across the banks' boundaries meets setup and hold at both
+corners (into the banks setup +16.1 ps at SS, out of them +230.4 ps); the
+misses are the top's own paths, which the ECO stage was to repair. The check
+fails on them.
 
 Not done
 --------
 
-No whole sign-off was run on this layout.
+No whole sign-off was run on this layout, and the own checks other than
+flat timing were not run on its netlist.

@@ -257,6 +257,15 @@ clock tree built.
      - 1,909 tracks before repair
      - 442 router violations
      - 79,841 instances, 5,614 hold buffers
+   * - 26 top second route
+     - top
+     - detailed route in two calls, extraction, ECO taken back
+     - -132.7 (flow's extraction)
+     - -1,937
+     - -0.7 (flow's extraction)
+     - 1,909 tracks before repair
+     - 6 router violations
+     - 79,841 instances, 5,614 hold buffers
 
 Records
 -------
@@ -304,3 +313,5 @@ Records
   wire length pass.
 - ``25_top_arbitration_core.rst``: the arbitration core in its own box at the
   spine's height.
+- ``26_top_second_route.rst``: a second router call from the first call's
+  wires, the first top route the flow extracts, and the ECO stage's guard.

@@ -49,7 +49,7 @@ and each run record its commit.
 |---|---|---|---|
 | Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in run 24) | 16, 24 |
 | Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -84.5 ps at SS in func and bist (47 endpoints, -0.63 ns), hold and output budgets met (sign-off's extraction of a route with 442 violations, run 25); -171.5 ps in run 24 | 24, 25 |
-| Crossings into and out of the banks (flat) | met at SS and FF | into the banks: hold +12.9 ps at FF; out: hold +46.0 ps; top without wires, so `make flat-timing` fails (top-only hold -32.8 ps at SS) | 24 |
+| Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires: into the banks hold +88.8 ps at FF, setup +16.1 ps at SS; out: hold +11.4 ps at FF; `make flat-timing` fails on the top's own paths (setup -132.7 ps at SS, hold -11.3 ps at FF) (run 26, not signed off) | 26 |
 | Top routing on M1 to M7 | no violation | 6 router violations after a second call, shorts at three banks' M5 pins (run 26, not signed off); 442, LVS 65 shorts and 2 opens, 109 judged DRC markers (run 25); 2,579 (run 24) | 24, 25, 26 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
@@ -135,10 +135,9 @@ input (`check-floorplan-bad`, `check-constraints-bad`, `flat-summary-bad`,
 | Liberty | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | the final layout with that corner's SPEF against `constraints/LEVEL_view.sdc` (clocks and derates only), a session per corner; the top's through the banks' views of the same corner |
 | SDC | `LEVEL_func.sdc`, `LEVEL_bist.sdc`, `LEVEL_shift.sdc` | each mode's constraints with the clocks propagated and the port budgets resolved to their reference registers |
 
-The bank's views are complete (run 16). The top's route cannot be extracted
-yet, so `make views` fails at its SPEF and the top has no SPEF or Liberty
-view; its GDS, LEF, netlist and SDC come from a layout that is not signed
-off. Every figure that rests on the SRAMs' typical-only models (their delays,
+The bank's views are complete (run 16). The top's views, SPEF and Liberty
+included, were first written from the route of run 26, which the flow can
+extract; they come from a layout that is not signed off. Every figure that rests on the SRAMs' typical-only models (their delays,
 with a 10% derate, and their access power in the IR figures) is an estimate.
 
 ## Documents
@@ -197,4 +196,4 @@ Each pending row and its best figure:
 | `dmem:electrical` | 94 pins over their slew at SS (run 22); 102 in run 25 | 22, 25 |
 | `dmem:ir` | 2.26% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (3.73% and 3.69% on the old grid) | 22, 17 |
 | `dmem:record` | runs/signoff.csv keeps run 13's figures of the top | 19 |
-| `flat_timing` | no top wires; into the banks hold +12.9 ps at FF, out of them +46.0 ps | 24 |
+| `flat_timing` | with the top's wires, crossings met; the top's own paths setup -132.7 ps at SS, hold -11.3 ps at FF | 26 |
