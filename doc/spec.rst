@@ -774,6 +774,16 @@ whose pins changed or whose cells moved again, and extracts anew. The bank
 keeps a hold margin of 16 ps in its repairs, since flat timing has been seen
 to take 4 to 6 ps from a block's hold.
 
+The repair is taken back when its route leaves more violations than the
+route it started from, or cannot be extracted, and the routed layout then
+passes on with its own extraction. At the top the repair on run 26's route
+moved the cells of 4,690 nets and their new wires left 16,304 violations, so
+the top's ECO stage does not yet repair anything.
+
+The top's router gets a second call of eight passes from the first call's
+wires when violations are left, which took run 25's route from 442
+violations to 6 (run 26).
+
 Verification
 ------------
 
