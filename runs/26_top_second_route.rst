@@ -21,8 +21,13 @@ eight passes went from 442 to 6 in three rounds:
     2 at ( 155.62 187.92 ) - ( 155.78 188.01 ): pins or wires hemmed in by obstructions or supply wires
 
 All six are shorts of 24 x 91 nm between a top wire's end and the blockage
-of a north bank (banks 0, 2 and 4) beside one of its M5 pins on the spine
-edge, at y = 187.92 um; none is between two nets. The same second call on a
+of a north bank (banks 0, 2 and 4) over one of its M5 pins on the spine
+edge, at y = 187.92 um; none is between two nets. The pins are 84 nm deep
+(``rd_line[6]`` of bank 0 at 37.632 to 37.656 um along the edge, say), and
+the wire's end reaches 7 nm beyond the pin into the blockage. Deeper M5 pins
+on the bank's spine edge, or a blockage held back from them in its
+abstract, would remove them; either changes the bank, which must then be
+signed off again. The same second call on a
 trial route of run 23, with 1,076 violations, had ended with 2,020.
 
 The flow's extraction took this route, the first top route it could
