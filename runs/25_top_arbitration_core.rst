@@ -128,6 +128,11 @@ drc             565 judged markers in nine rules    109 in nine rules
   fail setup/func/SS: -0.084458 ns (at least 0), u_arbiter.cap_tag_low[20]$_DFF_P_/QN
     to u_arbiter.inject_used$_SDFF_PP0_/D; 47 of 31303 endpoints miss, by 0.6325 ns in all
 
+The top's sign-off had run for 2 h 30 min and was still in its three
+timing audits at SS when this record was last written; its IR drop and
+routing checks had not reported, so run 25 gives no IR figure and no
+``SIGNOFF`` line, and the signoff-top step has no result here.
+
 The slew misses are the capture registers' wires to their row copies, as in
 run 24. The DRC markers and the router's violations lie in the same place,
 in the west strip beside the spine.

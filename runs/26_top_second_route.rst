@@ -48,8 +48,13 @@ takes such a repair back and passes the route on with its extraction
 
   eco: the repair's route left 16304 violations against the route's 6, so the repair is taken back
 
-The repair must move far fewer cells before it can serve the top; that is
-still open.
+A trial repair limited to the cells of failing paths, by sizing and
+threshold swaps only (``-few_cells -sequence {size vt_swap}``), resized 119
+cells and added 193 hold buffers, which touched 506 nets; routed again they
+left 48 violations, and 30 after a second call of the router, against the
+route's 6, so the guard took it back as well. That trial was not committed.
+The repair must leave the route as clean as it found it before it can serve
+the top; that is still open.
 
 Views and flat timing
 ---------------------
