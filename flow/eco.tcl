@@ -53,7 +53,12 @@ set pins_before [net_pins]
 set places_before [cell_places]
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
+# the ECO may take its own, narrower moves, so that few cells change on the routed layout
+if {[info exists eco_repair_timing_options]} {
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_timing_options
+} else {
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
+}
 restore_port_buffers $port_buffer
 repair_hold_inside $hold_margin $hold_cells
 detailed_placement
@@ -86,6 +91,10 @@ foreach name [dict keys $touched] {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
 detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1 {*}$detail_route_options
+if {[info exists detail_route_again_options] && [detailed_route_num_drvs] > 0} {
+  puts "eco: [detailed_route_num_drvs] violations left, routing again from these wires"
+  detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1 {*}$detail_route_again_options
+}
 check_placement
 global_connect
 
