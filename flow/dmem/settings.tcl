@@ -164,10 +164,7 @@ set static_ports {test_mode scan_en}
 set static_pins {u_bist.bist_en$_*/QN}
 
 # repair after the tree, in ps; hold padding may use the kit's hold buffers
-# Setup lost 130 ps between the tree's placement estimates and the extracted route in the
-# arbitration core (run 26), so the tree stage repairs to this margin: the global routes
-# then read -103 ps after repair, against -200 ps at 60 and -210 ps at 10 (run 27)
-set setup_margin 100
+set setup_margin 10
 set hold_margin 5
 # pad only the ends that miss the margin: padding those that met it narrowly as well took
 # 6,091 buffers on the global routes for 401 ends within 5 ps, against 449 (run 20)
