@@ -506,7 +506,9 @@ slots, their three byte enables and the eight DMA bits (560 pins). The east
 edge, from 2 to 124 um, takes the lanes of words 1 and 3 with the read data of
 the same byte of both words (816 pins). Each lane has a span of its own, so
 the lanes spread at about 6 pins per micron. The spine edge keeps the
-commands, results, clock, reset and test pins on M3 and M5. A bank's pins
+commands, results, clock, reset and test pins on M3 and M5, each pin 0.2 um
+deep, since the top router's M5 wire ends stood 7 nm beyond pins of the
+layer's least length (84 nm) into the bank's blockage (run 26). A bank's pins
 were first all on its spine edge, 20 pins per micron, which the top could not
 route (see Routing capacity of the top).
 
@@ -729,7 +731,13 @@ buffers in eight levels for 3,745 sinks, with about 245 ps of insertion at
 SS. The bank's timing views carry that insertion as the clock pin's tree
 delay, and the top's tree builder balances each bank's clock pin that much
 earlier than the top's own registers, so that the registers on both sides of
-a crossing are clocked together. ``hclk`` drives only the AHB slave and its
+a crossing are clocked together. The builder left the banks' registers some
+25 ps before the top's (run 26), and with four registers in five inside the
+banks that pulled the mean arrival, to which the slot ports' budgets refer,
+below the capture registers. After the tree, buffers therefore go in front of
+each bank's clock pin until the pin's arrival plus the view's insertion
+delay meets the mean arrival of the top's registers at SS, one BUFx4 a bank
+in run 27. ``hclk`` drives only the AHB slave and its
 synchronizers at the south end of the west strip.
 
 Port budgets count from the register at the mean clock arrival, and a port's
@@ -778,7 +786,15 @@ The repair is taken back when its route leaves more violations than the
 route it started from, or cannot be extracted, and the routed layout then
 passes on with its own extraction. At the top the repair on run 26's route
 moved the cells of 4,690 nets and their new wires left 16,304 violations, so
-the top's ECO stage does not yet repair anything.
+the top's ECO stage repairs setup by sizing and threshold swaps alone, moves
+no cell, and aims at 10 ps. Hold padding stays as at the other stages. The
+ECO's route gets the same second call as the route stage.
+
+A larger setup margin at the tree stage was tried against the 130 ps that
+the arbitration core loses from the tree's estimates to the extracted route.
+At 100 ps the global routes read -103 ps instead of -210 ps, but the repair
+filled the arbitration core's box and the router left 2,070 violations there
+(run 27), so the margin stays at 10 ps.
 
 The top's router gets a second call of eight passes from the first call's
 wires when violations are left, which took run 25's route from 442

@@ -266,6 +266,24 @@ clock tree built.
      - 1,909 tracks before repair
      - 6 router violations
      - 79,841 instances, 5,614 hold buffers
+   * - 27 bank pins, clock pins
+     - bank
+     - sign-off
+     - +15.9 (sign-off)
+     - 0
+     - +15.5 (sign-off)
+     - n/a
+     - 0 router violations
+     - 16,803 cells
+   * - 27 bank pins, clock pins
+     - top
+     - global route (ten trials), two routed
+     - -103.1 to -312.6 (global routes)
+     - n/a
+     - -15.4 to +1.7
+     - 1,560 to 46,898 tracks
+     - 1,576 and 2,070 router violations (routed trials)
+     - 5,621 to 7,422 hold buffers
 
 Records
 -------
@@ -315,3 +333,6 @@ Records
   spine's height.
 - ``26_top_second_route.rst``: a second router call from the first call's
   wires, the first top route the flow extracts, and the ECO stage's guard.
+- ``27_bank_pins_and_clock_pins.rst``: deeper bank pins on the spine edge,
+  the banks' clock pins delayed to the top registers' mean, and the tree's
+  setup margin.

@@ -40,14 +40,20 @@ run 25) the router left 442 violations and the sign-off read setup -84.5 ps
 second router call from the first call's wires (commit `0fb2309`, run 26)
 took that route to 6 violations, the first top route that the flow can
 extract; its ECO repair still moves too much and is taken back (commit
-`c094236`). The top is **not signed off**. Each figure below names its run,
-and each run record its commit.
+`c094236`). The bank's spine pins are now 0.2 um deep, so that the top's
+wire ends stay on them; the bank was signed off again with them
+(`SIGNOFF PASS dmem_bank: 28 passed`, run 27). The banks' clock pins are
+delayed after the tree to the top registers' mean arrival, and the ECO stage
+resizes cells only (run 27). The routes of run 27 left 1,576 violations and
+more in the arbitration core's box, against 6 in run 26, so no new top layout
+was signed off. The top is **not signed off**. Each figure below names its
+run, and each run record its commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in run 24) | 16, 24 |
+| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +15.9 ps at SS, hold +15.5 ps (sign-off of the bank with 0.2 um deep spine pins, run 27); +32.9 ps and +15.1 ps before them (runs 16, 24) | 27, 24 |
 | Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -84.5 ps at SS in func and bist (47 endpoints, -0.63 ns), hold and output budgets met (sign-off's extraction of a route with 442 violations, run 25); -171.5 ps in run 24 | 24, 25 |
 | Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires: into the banks hold +88.8 ps at FF, setup +16.1 ps at SS; out: hold +11.4 ps at FF; `make flat-timing` fails on the top's own paths (setup -132.7 ps at SS, hold -11.3 ps at FF) (run 26, not signed off) | 26 |
 | Top routing on M1 to M7 | no violation | 6 router violations after a second call, shorts at three banks' M5 pins (run 26, not signed off); 442, LVS 65 shorts and 2 opens, 109 judged DRC markers (run 25); 2,579 (run 24) | 24, 25, 26 |
@@ -161,7 +167,10 @@ cause. In short:
   and a north bank's blockage beside an M5 pin on its spine edge. The route
   of run 26 is the first that the flow extracts; its ECO repair moved the
   cells of 4,690 nets, whose new wires left 16,304 violations, so the repair
-  is taken back, and run 26 was not signed off.
+  is taken back, and run 26 was not signed off. With the bank's deeper pins
+  (run 27) the placement came out differently, and the router left 1,576
+  violations, nearly all inside the arbitration core's box, where it asks for
+  more room: the box routes only at the edge of its capacity.
 - Setup: -84.5 ps at SS on 47 endpoints in run 25's sign-off (-171.5 ps on
   the grant-to-replay loop in run 24). The ECO stage, which should close it
   on the extracted wires, must first move far fewer cells.
@@ -188,7 +197,7 @@ Each pending row and its best figure:
 
 | Row | Best figure | Run |
 |---|---|---|
-| `dmem:routing` | 6 router violations (run 26, not signed off); 442 in run 25's whole run; 2,579 in run 24 | 26, 25, 24 |
+| `dmem:routing` | 6 router violations (run 26, not signed off); 1,576 with the deeper bank pins (run 27); 442 in run 25's whole run; 2,579 in run 24 | 26, 27, 25, 24 |
 | `dmem:lvs` | 65 shorts and 2 opens; release 1.0: 430 shorts and 163 opens | 25, 19 |
 | `dmem:drc` | 109 judged markers in nine rules | 25 |
 | `dmem:parasitics` | 2 of 69,526 nets without full parasitics; the flow extracts run 26's route | 25, 26 |
@@ -196,4 +205,4 @@ Each pending row and its best figure:
 | `dmem:electrical` | 94 pins over their slew at SS (run 22); 102 in run 25 | 22, 25 |
 | `dmem:ir` | 2.26% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (3.73% and 3.69% on the old grid) | 22, 17 |
 | `dmem:record` | runs/signoff.csv keeps run 13's figures of the top | 19 |
-| `flat_timing` | with the top's wires, crossings met; the top's own paths setup -132.7 ps at SS, hold -11.3 ps at FF | 26 |
+| `flat_timing` | with the top's wires, crossings met; the top's own paths setup -132.7 ps at SS, hold -11.3 ps at FF at the slot inputs, whose cause (banks' registers 25 ps early) the delayed bank clock pins address, not yet timed on a route | 26, 27 |
