@@ -60,7 +60,9 @@ if {[info exists eco_repair_timing_options]} {
   repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
 }
 restore_port_buffers $port_buffer
-repair_hold_inside $hold_margin $hold_cells
+if {![info exists eco_repair_hold] || $eco_repair_hold} {
+  repair_hold_inside $hold_margin $hold_cells
+}
 detailed_placement
 check_placement -verbose
 

@@ -174,10 +174,14 @@ set hold_padding missed_only
 # mend them within its cap of buffers, and was taken back whole, in run 19 and in every
 # trial of run 21 (with sizing, with buffering alone, with hold repaired first)
 set route_repair_setup 0
-# On the routed layout, sizing and threshold swaps only: a repair that also buffered and moved
-# cells touched 4,690 nets, which the router could not lay again (run 26)
-set eco_repair_timing_options {-sequence {size vt_swap}}
+# On the routed layout, threshold swaps only, which keep every cell's place and size: a repair
+# that also buffered and moved cells touched 4,690 nets, which the router could not lay again
+# (run 26), and sizing alone still left 30 violations. Hold is repaired before routing and is
+# not padded here, since its buffers would move cells in the arbitration core's box. On run
+# 26's route the swaps took setup from -132.7 to -45.0 ps and the route kept its 6 violations (run 28).
+set eco_repair_timing_options {-sequence {vt_swap}}
 set eco_setup_margin 10
+set eco_repair_hold 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
