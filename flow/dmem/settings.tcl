@@ -148,11 +148,6 @@ set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_cluster_size 64
 set cts_wire_layer M5
 set cts_max_skew 30
-# buffers in front of each bank's clock pin, up to this many, bring its registers to the top's mean
-set block_clock_pins {u_bank*/clk}
-set block_clock_view *dmem_bank_SS.lib
-set block_clock_buffer BUFx4_ASAP7_75t_L
-set block_clock_most_buffers 4
 
 # the slot capture gates one buffer early: a port's hold is judged from the mean arrival
 # with no credit for the tree that its reference and the register share

@@ -130,9 +130,6 @@ set commands {rst_n scan_en test_mode scan_in* bist_en bist_clear cmd_* enq_* in
 set_io_pin_constraint -pin_names [get_ports $commands] -region bottom:0-$middle
 set outputs {rd_valid rd_line* rd_corrected* rd_uncorrectable* bist_fail* scan_out*}
 set_io_pin_constraint -pin_names [get_ports $outputs] -region bottom:$middle-$die_width
-# Spine edge pins deeper than the layer's least length: the top router's wire ends on M5
-# stood 7 nm beyond pins of the least length, into the bank's blockage (six shorts in run 26)
-set_pin_length -ver_length $pin_length_south
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layers_south -min_distance 1 -min_distance_in_tracks
 
 write_db $results/1_floorplan.odb

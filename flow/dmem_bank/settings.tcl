@@ -24,7 +24,6 @@ set tap_distance 25
 # pins: south edge on the vertical layers, side edges beside the logic on the horizontal one;
 # the west edge ends under the west macros, the east one under the check macro
 set pin_layers_south {M3 M5}
-set pin_length_south 0.2
 set pin_layer_side M4
 set pin_side_start 2.0
 set pin_side_reach 84.0
