@@ -506,9 +506,12 @@ slots, their three byte enables and the eight DMA bits (560 pins). The east
 edge, from 2 to 124 um, takes the lanes of words 1 and 3 with the read data of
 the same byte of both words (816 pins). Each lane has a span of its own, so
 the lanes spread at about 6 pins per micron. The spine edge keeps the
-commands, results, clock, reset and test pins on M3 and M5, each pin 0.2 um
-deep, since the top router's M5 wire ends stood 7 nm beyond pins of the
-layer's least length (84 nm) into the bank's blockage (run 26). A bank's pins
+commands, results, clock, reset and test pins on M3 and M5, each of the
+layer's least length (84 nm on M5). The top router's wire ends stand 7 nm
+beyond two of these pins on each north bank, into the bank's blockage (run
+26). Pins 0.2 um deep moved those markers to end-of-line rules at the same
+two places and changed the top's placement, whose route then failed (run
+27), so the pins keep their least length. A bank's pins
 were first all on its spine edge, 20 pins per micron, which the top could not
 route (see Routing capacity of the top).
 
@@ -731,13 +734,14 @@ buffers in eight levels for 3,745 sinks, with about 245 ps of insertion at
 SS. The bank's timing views carry that insertion as the clock pin's tree
 delay, and the top's tree builder balances each bank's clock pin that much
 earlier than the top's own registers, so that the registers on both sides of
-a crossing are clocked together. The builder left the banks' registers some
-25 ps before the top's (run 26), and with four registers in five inside the
-banks that pulled the mean arrival, to which the slot ports' budgets refer,
-below the capture registers. After the tree, buffers therefore go in front of
-each bank's clock pin until the pin's arrival plus the view's insertion
-delay meets the mean arrival of the top's registers at SS, one BUFx4 a bank
-in run 27. ``hclk`` drives only the AHB slave and its
+a crossing are clocked together. The builder leaves the banks' registers
+some 25 ps before the top's (run 26), and with four registers in five inside
+the banks that pulls the mean arrival of all registers, to which flat timing
+refers the slot ports' budgets, below the capture registers. A buffer in
+front of each bank's clock pin after the tree brought the banks' registers
+to the top's mean on the global routes (run 27), but it was routed only
+together with the deeper bank pins, whose route failed, so it is not in the
+flow yet. ``hclk`` drives only the AHB slave and its
 synchronizers at the south end of the west strip.
 
 Port budgets count from the register at the mean clock arrival, and a port's
@@ -786,9 +790,12 @@ The repair is taken back when its route leaves more violations than the
 route it started from, or cannot be extracted, and the routed layout then
 passes on with its own extraction. At the top the repair on run 26's route
 moved the cells of 4,690 nets and their new wires left 16,304 violations, so
-the top's ECO stage repairs setup by sizing and threshold swaps alone, moves
-no cell, and aims at 10 ps. Hold padding stays as at the other stages. The
-ECO's route gets the same second call as the route stage.
+the top's ECO stage repairs setup by threshold swaps alone, which keep each
+cell's place and size, and aims at 10 ps. It pads no hold, which the earlier
+stages repair, since hold buffers would move cells in the arbitration core's
+box. On run 26's route the swaps of 31 cells took setup on the flow's
+extraction from -132.7 to -45.0 ps, and the route kept its 6 violations
+(run 28). The ECO's route gets the same second call as the route stage.
 
 A larger setup margin at the tree stage was tried against the 130 ps that
 the arbitration core loses from the tree's estimates to the extracted route.

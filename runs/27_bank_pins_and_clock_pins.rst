@@ -100,7 +100,7 @@ the arbitration core's box, and the router left 1,585 violations after its
 first call and 2,070 after the second, all in the west strip between
 y = 120 and 180 um, against 442 and 6 in run 26. The margin went back to
 10 ps (commit 483e056), and setup is left to the ECO stage's sizing on the
-extracted route (commit 7533fe9).
+extracted route (commit 7533fe9), which run 28 narrowed to threshold swaps.
 
 The trial with delayed pins and the 10 ps margin of commit 483e056 was
 routed as well. Its global routes are those of the fourth trial above, and
@@ -171,4 +171,6 @@ Not done
 --------
 
 The flat timing of the delayed bank clock pins, and the ECO stage's sizing
-on an extracted route, are untried: both need a clean route.
+on an extracted route, are untried: both need a clean route. The deeper
+pins and the delayed clock pins were taken back (commit 854c752), so that
+the flow builds run 26's route again (run 28).

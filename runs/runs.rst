@@ -284,6 +284,15 @@ clock tree built.
      - 1,560 to 46,898 tracks
      - 1,576 and 2,070 router violations (routed trials)
      - 5,621 to 7,422 hold buffers
+   * - 28 threshold swaps
+     - top
+     - sign-off of run 26's route, ECO by threshold swaps, sign-off's timing after them
+     - -22.6 (sign-off)
+     - -399
+     - met (sign-off)
+     - as run 25
+     - 6 router violations, DRC and LVS pass
+     - 31 cells swapped to SLVT
 
 Records
 -------
@@ -336,3 +345,5 @@ Records
 - ``27_bank_pins_and_clock_pins.rst``: deeper bank pins on the spine edge,
   the banks' clock pins delayed to the top registers' mean, and the tree's
   setup margin.
+- ``28_top_threshold_eco.rst``: the sign-off of run 26's route, and the ECO
+  stage's threshold swaps on it.

@@ -40,23 +40,22 @@ run 25) the router left 442 violations and the sign-off read setup -84.5 ps
 second router call from the first call's wires (commit `0fb2309`, run 26)
 took that route to 6 violations, the first top route that the flow can
 extract; its ECO repair still moves too much and is taken back (commit
-`c094236`). The bank's spine pins are now 0.2 um deep, so that the top's
-wire ends stay on them; the bank was signed off again with them
-(`SIGNOFF PASS dmem_bank: 28 passed`, run 27). The banks' clock pins are
-delayed after the tree to the top registers' mean arrival, and the ECO stage
-resizes cells only (run 27). The routes of run 27 left 1,576 violations and
-more in the arbitration core's box, against 6 in run 26, so no new top layout
-was signed off. The top is **not signed off**. Each figure below names its
-run, and each run record its commit.
+`c094236`). The ECO stage now swaps thresholds only, which moves no cell:
+on run 26's route it took the sign-off's setup from -85.4 to -22.6 ps and
+the route kept its 6 violations, and that route passes LVS, DRC and the
+parasitics check (run 28). Deeper bank pins and delayed bank clock pins
+were tried and taken back, since the route failed with them (run 27). The
+flow of commit `854c752` builds run 28's layout. The top is **not signed
+off**. Each figure below names its run, and each run record its commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +15.9 ps at SS, hold +15.5 ps (sign-off of the bank with 0.2 um deep spine pins, run 27); +32.9 ps and +15.1 ps before them (runs 16, 24) | 27, 24 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -84.5 ps at SS in func and bist (47 endpoints, -0.63 ns), hold and output budgets met (sign-off's extraction of a route with 442 violations, run 25); -171.5 ps in run 24 | 24, 25 |
-| Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires: into the banks hold +88.8 ps at FF, setup +16.1 ps at SS; out: hold +11.4 ps at FF; `make flat-timing` fails on the top's own paths (setup -132.7 ps at SS, hold -11.3 ps at FF) (run 26, not signed off) | 26 |
-| Top routing on M1 to M7 | no violation | 6 router violations after a second call, shorts at three banks' M5 pins (run 26, not signed off); 442, LVS 65 shorts and 2 opens, 109 judged DRC markers (run 25); 2,579 (run 24) | 24, 25, 26 |
+| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in run 24); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 24, 27 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -22.6 ps at SS in func and bist (40 endpoints, -0.40 ns), hold and output budgets met (sign-off, run 26's route after the ECO's threshold swaps, run 28); -85.4 ps before them; -171.5 ps in run 24 | 28, 24 |
+| Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires: into the banks hold +88.8 ps at FF, setup +17.4 ps at SS; out: hold +11.4 ps at FF; flat timing fails on the top's own paths (setup -53.8 ps at SS, hold -10.9 ps at FF at the slot inputs) (run 28, func mode) | 26, 28 |
+| Top routing on M1 to M7 | no violation | 6 router violations, shorts against the blockage beside north banks' M5 pins; LVS, DRC and parasitics pass (sign-off of run 26's route, run 28); 442 in run 25; 2,579 in run 24 | 28, 25, 24 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -160,22 +159,19 @@ with a 10% derate, and their access power in the IR figures) is an estimate.
 `signoff/pending` lists every check that is not met, with its figure and
 cause. In short:
 
-- The top does not route cleanly. The router left 2,579 violations in run
-  24, nearly all in the west strip where the store and DMA write buses leave
-  it, 442 with the arbitration core in its own box (run 25), and 6 after a
-  second call from those wires (run 26), all shorts between a top wire's end
-  and a north bank's blockage beside an M5 pin on its spine edge. The route
-  of run 26 is the first that the flow extracts; its ECO repair moved the
-  cells of 4,690 nets, whose new wires left 16,304 violations, so the repair
-  is taken back, and run 26 was not signed off. With the bank's deeper pins
-  (run 27) the placement came out differently, and the router left 1,576
-  violations, nearly all inside the arbitration core's box, where it asks for
-  more room: the box routes only at the edge of its capacity.
-- Setup: -84.5 ps at SS on 47 endpoints in run 25's sign-off (-171.5 ps on
-  the grant-to-replay loop in run 24). The ECO stage, which should close it
-  on the extracted wires, must first move far fewer cells.
-- Slew: 102 pins over their limit at SS, worst 0.555 ns at the store copies'
-  inputs, on the capture-to-copy wires across the west strip (run 25).
+- The top does not route cleanly: 6 router violations on the layout that
+  the flow builds, all shorts between a top wire's end and a north bank's
+  blockage beside an M5 pin on its spine edge, which neither LVS nor DRC
+  sees (run 28). The arbitration core's box routes only at the edge of its
+  capacity: when the placement moved with deeper bank pins (run 27), the
+  router left 1,576 violations there, and its wires fill some 80 to 90% of
+  M2 to M5 inside it on the global routes.
+- Setup: -22.6 ps at SS on 40 endpoints in the arbitration logic after the
+  ECO's threshold swaps (run 28), from -85.4 ps. The swaps stopped there;
+  what remains needs sizing or buffering, which the box cannot take on the
+  routed layout.
+- Slew: 101 pins over their limit at SS, worst 0.555 ns at the store copies'
+  inputs, on the capture-to-copy wires across the west strip (run 28).
 - IR drop: 2.26% (VDD) and 2.04% (VSS) at the worst bank at 1x on the grid as
   built, against 1.8%, from 3.73% and 3.69% on the old grid (runs 22, 17). The
   sign-off feeds each bank strap at its middle, and the grid crosses both
@@ -197,12 +193,9 @@ Each pending row and its best figure:
 
 | Row | Best figure | Run |
 |---|---|---|
-| `dmem:routing` | 6 router violations (run 26, not signed off); 1,576 with the deeper bank pins (run 27); 442 in run 25's whole run; 2,579 in run 24 | 26, 27, 25, 24 |
-| `dmem:lvs` | 65 shorts and 2 opens; release 1.0: 430 shorts and 163 opens | 25, 19 |
-| `dmem:drc` | 109 judged markers in nine rules | 25 |
-| `dmem:parasitics` | 2 of 69,526 nets without full parasitics; the flow extracts run 26's route | 25, 26 |
-| `dmem:slack` | -77.0 ps at SS (run 18); -84.5 ps on 47 endpoints in the latest whole run | 18, 25 |
-| `dmem:electrical` | 94 pins over their slew at SS (run 22); 102 in run 25 | 22, 25 |
+| `dmem:routing` | 6 router violations on the layout the flow builds (run 28); 1,576 with deeper bank pins (run 27); 442 in run 25; 2,579 in run 24 | 28, 27, 25, 24 |
+| `dmem:slack` | -22.6 ps on 40 endpoints after the ECO's threshold swaps (run 28); -85.4 ps before them | 28 |
+| `dmem:electrical` | 94 pins over their slew at SS (run 22); 101 in run 28 | 22, 28 |
 | `dmem:ir` | 2.26% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (3.73% and 3.69% on the old grid) | 22, 17 |
 | `dmem:record` | runs/signoff.csv keeps run 13's figures of the top | 19 |
-| `flat_timing` | with the top's wires, crossings met; the top's own paths setup -132.7 ps at SS, hold -11.3 ps at FF at the slot inputs, whose cause (banks' registers 25 ps early) the delayed bank clock pins address, not yet timed on a route | 26, 27 |
+| `flat_timing` | with both levels' wires, crossings met; the top's own paths setup -53.8 ps at SS, hold -10.9 ps at FF at the slot inputs, whose cause (banks' registers 25 ps early) a buffer at each bank's clock pin addresses, not yet on a route that keeps it | 28, 27 |
