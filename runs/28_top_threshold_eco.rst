@@ -35,6 +35,13 @@ electrical      102 pins over their slew at SS        101 pins at SS, 1 output 2
 
 The router's six shorts are against the bank's blockage, not against metal
 of another net, so neither the merged GDS's trace nor the deck sees them.
+The run also passed size, design, structure, bench, coverage, equiv,
+crossings, rtl, gatesim, mutants, placement, grid, macros and corners.
+Power and IR ended in errors, since no report of the bank's own sign-off
+stood in that folder (they were run again after the swaps, below). Routing,
+clocks, sdc, constrained, exceptions, levels, goals and record had not
+ended after three hours, with the timing audits at SS still running, and
+their results are not known.
 
 Threshold swaps on the route
 ----------------------------
@@ -102,6 +109,22 @@ of them hold +11.4 ps at FF).
 The slew misses are unchanged: the store copies' inputs at the end of the
 capture-to-copy wires across the west strip (0.555 ns against 0.32 ns). The
 swaps do not touch them, and a repeater there would move cells in the box.
+
+Power and IR drop were judged after the swaps with the bank's sign-off
+report beside them (the bank of run 24, signed off again here, 28 passed):
+
+::
+
+  fail drop/VDD: 2.1971 % (at most 1.8), 13.8 mV at u_bank7 (319.36, 89.1)
+  fail drop/VSS: 2.0354 % (at most 1.8), 12.8 mV at u_bank1 (76.816, 89.105)
+  PASS  power        4 of 4 items passed, 911 s
+          note: each dmem_bank counts with the 26.47 mW of its own run
+
+The total is 243.5 mW at the workload. A first IR run on run 26's route read
+0.69% and 0.76%, but it had no bank report that matched the bank's GDS, so
+it counted the banks with no power (``macro_power_mw`` 0) and is not a
+figure of the design. The drop at 1x stays some 0.4 points over the top's
+share, as in run 22.
 
 Not done
 --------

@@ -67,7 +67,7 @@ off**. Each figure below names its run, and each run record its commit.
 | Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.2%, bank 97.5% and 97.3% | 16, 17 |
 | Bank cells | 18,000 planned | 16,803 | 16 |
 | Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,768 | 11 |
-| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off); top 2.26% VDD at u_bank7, 2.04% VSS at u_bank1 and 1.45% at the cells at 1x on the grid with an M6 pair across each bank row's middle, against 1.8% (not met, sign-off, run 22); 3.73% on the old grid (run 17) | 16, 17, 22 |
+| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off); top 2.20% VDD at u_bank7 and 2.04% VSS at u_bank1 at 1x on the grid with an M6 pair across each bank row's middle, against 1.8% (not met, sign-off, run 28); 2.26% in run 22; 3.73% on the old grid (run 17) | 16, 17, 22, 28 |
 
 The bench figures come from the sign-off command's bench check, which runs
 the workload on the RTL. The run records are in [runs/](runs/runs.rst).
@@ -172,8 +172,8 @@ cause. In short:
   routed layout.
 - Slew: 101 pins over their limit at SS, worst 0.555 ns at the store copies'
   inputs, on the capture-to-copy wires across the west strip (run 28).
-- IR drop: 2.26% (VDD) and 2.04% (VSS) at the worst bank at 1x on the grid as
-  built, against 1.8%, from 3.73% and 3.69% on the old grid (runs 22, 17). The
+- IR drop: 2.20% (VDD) and 2.04% (VSS) at the worst bank at 1x on the grid as
+  built, against 1.8%, from 3.73% and 3.69% on the old grid (runs 28, 17). The
   sign-off feeds each bank strap at its middle, and the grid crosses both
   rows' middles; denser M7, which the grid study needs for about 1.5%, left
   the router over 7,900 violations (run 22), so M7 stays at 10.8 um.
@@ -196,6 +196,6 @@ Each pending row and its best figure:
 | `dmem:routing` | 6 router violations on the layout the flow builds (run 28); 1,576 with deeper bank pins (run 27); 442 in run 25; 2,579 in run 24 | 28, 27, 25, 24 |
 | `dmem:slack` | -22.6 ps on 40 endpoints after the ECO's threshold swaps (run 28); -85.4 ps before them | 28 |
 | `dmem:electrical` | 94 pins over their slew at SS (run 22); 101 in run 28 | 22, 28 |
-| `dmem:ir` | 2.26% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (3.73% and 3.69% on the old grid) | 22, 17 |
+| `dmem:ir` | 2.20% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (run 28); 3.73% and 3.69% on the old grid | 28, 22, 17 |
 | `dmem:record` | runs/signoff.csv keeps run 13's figures of the top | 19 |
 | `flat_timing` | with both levels' wires, crossings met; the top's own paths setup -53.8 ps at SS, hold -10.9 ps at FF at the slot inputs, whose cause (banks' registers 25 ps early) a buffer at each bank's clock pin addresses, not yet on a route that keeps it | 28, 27 |
