@@ -12,6 +12,7 @@
     "rtl/dmem_bank.sv",
     "rtl/dmem_sync.sv",
     "rtl/dmem_reset_sync.sv",
+    "rtl/dmem_reset_edge.sv",
     "rtl/dmem_replay_queue.sv",
     "rtl/dmem_scoreboard.sv",
     "rtl/dmem_queue_book.sv",

@@ -70,15 +70,18 @@ module dmem
   localparam int TOP_CHAINS = SCAN_CHAINS - NUM_BANKS * BANK_SCAN_CHAINS;
 
   // resets
+  logic core_gate_n;
   logic core_rst_n;
   logic fabric_rst_n;
   logic core_rst_n_fabric;
+  logic slave_rst_n;
   logic in_reset;
 
   dmem_reset_sync u_core_reset (
     .clk       (clk),
     .raw_rst_n (rst_n),
     .test_mode (test_mode),
+    .gate_n    (core_gate_n),
     .rst_n     (core_rst_n)
   );
 
@@ -86,18 +89,27 @@ module dmem
     .clk       (clk),
     .raw_rst_n (hresetn),
     .test_mode (test_mode),
+    .gate_n    (),
     .rst_n     (fabric_rst_n)
   );
 
-  // asserted at once, so that a core reset shorter than an hclk period is still seen
+  // cleared at once, so that a core reset shorter than an hclk period is still seen
   dmem_reset_sync u_core_reset_fabric (
     .clk       (hclk),
     .raw_rst_n (rst_n),
     .test_mode (test_mode),
+    .gate_n    (),
     .rst_n     (core_rst_n_fabric)
   );
 
-  assign in_reset = ~core_rst_n;
+  dmem_reset_edge u_slave_reset (
+    .clk       (hclk),
+    .raw_rst_n (hresetn),
+    .test_mode (test_mode),
+    .rst_n     (slave_rst_n)
+  );
+
+  assign in_reset = ~core_gate_n;
 
   // arbitration
   logic                                 issue_hold_raw;
@@ -555,7 +567,7 @@ module dmem
 
   dmem_ahb u_ahb (
     .hclk          (hclk),
-    .hresetn       (hresetn),
+    .hresetn       (slave_rst_n),
     .core_rst_n    (core_rst_n_fabric),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

@@ -47,9 +47,6 @@ module dmem_ahb (
   assign done = xfer_req & ack;
 
   // response state
-  // core_down is asserted asynchronously, and in the wait state only the error
-  // flag and the request sample it, each on its own, so a late sample delays
-  // the error by a cycle but never mixes two responses
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       ahb_hreadyout <= 1'b1;

@@ -38,28 +38,30 @@ module dmem_arbiter_bank (
   assign read_go = read_request & ~read_aged & read_clear & ~read_first_block;
 
   // fixed priority
-  logic taken_replay;
+  // the aged read comes before the replay head, since a stream of slot loads to one bank can keep a
+  // replay head there in every cycle; a read ages at most once in nine cycles, so the head waits little
   logic taken_aged;
+  logic taken_replay;
   logic taken_slot0;
   logic taken_slot1;
   logic taken_slots;
   logic taken_queue;
   logic taken_write;
 
-  assign taken_replay = block | replay_go | replay_drain;
-  assign taken_aged = taken_replay | aged_go | aged_drain;
-  assign taken_slot0 = taken_aged | slot_go[0];
+  assign taken_aged = block | aged_go | aged_drain;
+  assign taken_replay = taken_aged | replay_go | replay_drain;
+  assign taken_slot0 = taken_replay | slot_go[0];
   assign taken_slot1 = taken_slot0 | slot_go[1];
   assign taken_slots = taken_slot1 | slot_go[2];
   assign taken_queue = taken_slots | queue_may;
   assign taken_write = taken_queue | write_go;
 
-  assign grant_replay = ~block & replay_go;
-  assign grant_slot[0] = ~taken_aged & slot_go[0];
+  assign grant_replay = ~taken_aged & replay_go;
+  assign grant_slot[0] = ~taken_replay & slot_go[0];
   assign grant_slot[1] = ~taken_slot0 & slot_go[1];
   assign grant_slot[2] = ~taken_slot1 & slot_go[2];
   assign grant_write = ~taken_queue & write_go;
-  assign grant_read = (~taken_replay & aged_go) | (~taken_write & read_go);
-  assign grant_queue = (~block & replay_drain) | (~taken_replay & aged_drain) | (~taken_slots & queue_may);
+  assign grant_read = (~block & aged_go) | (~taken_write & read_go);
+  assign grant_queue = (~block & aged_drain) | (~taken_aged & replay_drain) | (~taken_slots & queue_may);
 
 endmodule

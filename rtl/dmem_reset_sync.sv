@@ -2,11 +2,13 @@ module dmem_reset_sync (
   input  logic clk,
   input  logic raw_rst_n,
   input  logic test_mode,
+  output logic gate_n,
   output logic rst_n
 );
 
   logic meta;
   logic sync;
+  logic held;
 
   // the only asynchronous flip-flops of the design
   always_ff @(posedge clk or negedge raw_rst_n) begin
@@ -19,7 +21,14 @@ module dmem_reset_sync (
     end
   end
 
+  // the logic takes the reset at the edge after sync falls, so that all its flip-flops enter
+  // reset on one edge; only the port gating follows sync at once, and both are released together
+  always_ff @(posedge clk) begin
+    held <= sync;
+  end
+
   // scan test drives the resets straight from the pin
-  assign rst_n = test_mode ? raw_rst_n : sync;
+  assign gate_n = test_mode ? raw_rst_n : sync;
+  assign rst_n = test_mode ? raw_rst_n : (sync | held);
 
 endmodule
