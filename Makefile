@@ -660,6 +660,28 @@ check-scan-inputs-bad:
 	  echo "check-scan-inputs-bad: the check refused the $$fault copy, as it must"; \
 	done
 
+# SLVT share of the logic cells of each level's final netlist, against the requirements' 25%
+VT_TOP_NETLIST ?= $(BUILD)/dmem/9_final.v
+VT_BANK_NETLIST ?= $(BUILD)/dmem_bank/9_final.v
+vt_share_dir = $(CHECKS_DIR)/vt_share
+
+.PHONY: check-vt-share check-vt-share-bad
+check-vt-share:
+	@mkdir -p $(vt_share_dir)
+	@status=0; python3 scripts/vt_share.py dmem_bank=$(VT_BANK_NETLIST) dmem=$(VT_TOP_NETLIST) \
+	  > $(vt_share_dir)/share.txt || status=$$?; cat $(vt_share_dir)/share.txt; exit $$status
+
+# the check must refuse a copy of the bank's netlist with every LVT cell turned SLVT
+check-vt-share-bad:
+	@mkdir -p $(vt_share_dir)
+	@sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(VT_BANK_NETLIST) > $(vt_share_dir)/bank_slvt.v
+	@if cmp -s $(VT_BANK_NETLIST) $(vt_share_dir)/bank_slvt.v; then echo "check-vt-share-bad: no cell changed"; exit 1; fi
+	@if python3 scripts/vt_share.py dmem_bank=$(vt_share_dir)/bank_slvt.v > $(vt_share_dir)/bad.txt; then \
+	  cat $(vt_share_dir)/bad.txt; echo "check-vt-share-bad: the check passed the turned copy"; exit 1; fi
+	@cat $(vt_share_dir)/bad.txt
+	@grep -q "limit 25%: FAIL" $(vt_share_dir)/bad.txt
+	@echo "check-vt-share-bad: the check failed on the turned copy, as it must"
+
 # the top's units synthesized alone with the top's script, for the size of each in the specification
 TOP_UNITS := dmem_arbiter dmem_return dmem_regs dmem_ahb dmem_bist
 units := $(BUILD)/units

@@ -21,14 +21,14 @@ module dmem_reset_sync (
     end
   end
 
-  // the logic takes the reset at the edge after sync falls, so that all its flip-flops enter
-  // reset on one edge; only the port gating follows sync at once, and both are released together
+  // the logic's reset comes from a plain flip-flop beside sync, so that every flip-flop behind it
+  // enters reset on one edge; only the port gating follows the asynchronous clear at once
   always_ff @(posedge clk) begin
-    held <= sync;
+    held <= meta;
   end
 
   // scan test drives the resets straight from the pin
   assign gate_n = test_mode ? raw_rst_n : sync;
-  assign rst_n = test_mode ? raw_rst_n : (sync | held);
+  assign rst_n = test_mode ? raw_rst_n : held;
 
 endmodule

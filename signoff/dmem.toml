@@ -63,15 +63,16 @@ reason = "no register has a writable bit from 18 to 30"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.*"]
+to = ["u_core_reset.*", "u_core_reset_fabric.*"]
 modes = ["func", "bist"]
-reason = "the core reset is asynchronous, and released through its own synchronizer"
+reason = "the core reset is asynchronous, and reaches the logic of each clock domain only through that domain's synchronizer, whose plain flip-flop beside the last stage gives the logic a reset that is asserted and released on clock edges"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = ["issue_hold", "dma_wr_ready", "dma_rd_ready", "dma_rsp_valid", "ret0_valid", "ret1_valid", "ret2_valid"]
 modes = ["func", "bist"]
-reason = "beyond its synchronizer the core reset is asserted at once, by the synchronizer's asynchronous clear, so that the ports stop accepting and the banks and registers enter reset in the cycle in which rst_n falls; it is released only on a clock edge through the synchronizer, and the bench's core_reset run resets the core alone in mid-traffic and accesses it in the first cycle after the release"
+reason = "port gating: the core synchronizer's asynchronous clear forces issue_hold high and the DMA readies and every return and response valid low as soon as rst_n falls, so that no port accepts or offers a transfer while the core enters reset; these outputs reach no register of the block, and they are released with the logic's reset on a clock edge"
 
 [[crossing]]
 scheme = "reset"
