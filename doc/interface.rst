@@ -327,7 +327,8 @@ DMA
 ---
 
 Both DMA channels transfer when valid and ready are high in the same cycle.
-``dma_wr_ready`` and ``dma_rd_ready`` are driven from registers only.
+``dma_wr_ready`` and ``dma_rd_ready`` are driven from registers only, and a
+request that has not been taken may be withdrawn or changed.
 
 Outside a core reset and BIST, ``dma_wr_ready`` is high exactly while, for
 every bank, the queued writes plus the accepted packet's stores plus an
@@ -340,10 +341,13 @@ once, so a read never waits for ``dma_rsp_ready``, and a response taken at
 edge e frees its entry for the cycle after e. The read waits in its register
 until its bank is free. From its ninth cycle in the register it goes ahead
 of the slots, but never ahead of a write to its own line that was accepted
-before it. The channel
-takes one read every two cycles. Responses come in acceptance order on
-``dma_rsp_valid``, ``dma_rsp_data`` and ``dma_rsp_ecc``, and stay valid until
-``dma_rsp_ready`` is high.
+before it. The channel takes one read every two cycles.
+
+A read granted between edges k and k+1 enters the response buffer at edge
+k+6, as a replayed load returns, and is shown then if no older response
+waits. Responses come in acceptance order on ``dma_rsp_valid``,
+``dma_rsp_data`` and ``dma_rsp_ecc``, and stay valid until ``dma_rsp_ready``
+is high.
 
 Ordering
 --------
@@ -406,15 +410,16 @@ response and load returns is free.
 ECC
 ---
 
-A single-bit error in a word is corrected in the returned data and counted.
-A double-bit error in a word sets ``retR_ecc`` (or ``dma_rsp_ecc``) for the
-line and is counted. Errors found by the read of a partial store are counted
-too. The partial store writes a corrected word back with fresh check bits.
-A word that it found uncorrectable is written with a poisoned check byte if
-the store keeps at least one of its old bytes, so that every later read of
-that word still reports it as uncorrectable until a store or DMA write
-replaces all eight of its bytes. A word whose eight bytes the store replaces is written with
-fresh check bits, since none of its old data remain.
+A single-bit error in a word is corrected in the returned data and counted. A
+double-bit error in a word sets ``retR_ecc`` (or ``dma_rsp_ecc``) for the line
+and is counted, and the word is returned as read, uncorrected. Errors found by
+the read of a partial store are counted too. The partial store writes a
+corrected word back with fresh check bits. A word that it found uncorrectable
+is written with a poisoned check byte if the store keeps at least one of its
+old bytes, so that every later read of that word still reports it as
+uncorrectable until a store or DMA write replaces all eight of its bytes. A
+word whose eight bytes the store replaces is written with fresh check bits,
+since none of its old data remain.
 
 AHB-Lite registers
 ------------------
@@ -424,8 +429,8 @@ addresses. Other sizes receive an ERROR response. ``ahb_hburst``,
 ``ahb_hprot`` and ``ahb_hmastlock`` are ignored, and each beat of a burst is
 a single transfer. A read of an unmapped address returns 0 and a write to one
 is ignored, both with OKAY. Each access is passed to the core clock domain, so
-``ahb_hreadyout`` is low for several ``hclk`` cycles (typically five) in the
-data phase.
+at the rated clocks ``ahb_hreadyout`` is low for four or five ``hclk`` cycles
+of its data phase.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +488,10 @@ data phase.
      - RO, write clears
      - cycles with ``issue_hold`` high, reset cycles excepted
 
-Counters saturate at 0xFFFF_FFFF. Writing any value to a counter or to
-``ECC_LAST`` clears it.
+Bits that are not listed read 0 and ignore writes (for example ``ECC_INJECT``
+bits 30 to 18). ``MACRO`` and ``LINE`` of ``BIST_RESULTb`` read 0 while its
+``FAIL`` is 0. Counters saturate at 0xFFFF_FFFF. Writing any value to a
+counter or to ``ECC_LAST`` clears it.
 
 In ``ECC_LAST`` a line with an uncorrectable word reports the lowest such
 word, and otherwise the lowest corrected word. Of several reads with errors
@@ -495,37 +502,43 @@ bank. Codeword bits 0 to 63 are the data bits of the word and 64 to 71 its
 check bits. With ARM set, the next write that reaches an SRAM (a store
 written at once, a queued store or DMA write as it drains, a partial store's
 write-back, or a DMA write) has bit BIT_A (if EN_A) and bit BIT_B (if EN_B)
-of word WORD inverted, and ARM clears. A bit number above 71 flips nothing.
-One flip gives a corrected error at the next read, two give an uncorrectable
-one.
+of word WORD inverted, and ARM clears. BIST writes take no flips, and ARM
+stays set through BIST. A bit named by both BIT_A and BIT_B, with both
+enabled, is inverted once. A bit number above 71 flips nothing. In a word
+written with fresh check bits, one flip gives a corrected error at the next
+read and two give an uncorrectable one. In a poisoned word the flips add to
+the inverted check byte, and the code decides the outcome.
 
 BIST
 ----
 
-Writing 1 to ``BIST_CTRL.START`` raises ``issue_hold`` and lowers both DMA
-readies once the write has crossed into the core clock domain. When the
-queues and the replay queue are empty and no access is in flight, and 4
-cycles later, the March C- sequence runs on all eight banks together, over
-all 256 lines and all 288 bits of each line, with the code bypassed: write 0
-up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down;
-read 1 and write 0 down; read 0. It takes 2,560 cycles, then 8 cycles for
-the pipeline to empty and 4 more before ``DONE`` is set. The memory contents are lost. At the end ``BIST_STATUS.DONE`` is
-set, ``RUNNING`` clears, ``issue_hold`` and the readies are released, and
-each bank's result stays in ``BIST_RESULTb`` until the next start. Pending
-DMA responses are still delivered during BIST.
+BIST runs from the edge at which a write of 1 to ``BIST_CTRL.START`` reaches
+the core clock domain until the edge that sets ``BIST_STATUS.DONE``. That edge
+clears ``DONE``, and from it ``START`` and ``RUNNING`` read 1, ``issue_hold``
+is high and both DMA readies are low. A ``START`` written while BIST runs is
+ignored. BIST first waits until the write queues, the replay queue and the DMA
+read register are empty and no access has been granted for five cycles. Four
+cycles later the March C- sequence runs on all eight banks together, over all
+256 lines and all 288 bits of each line, with the code bypassed: write 0 up;
+read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1
+and write 0 down; read 0. It takes 2,560 cycles, then 8 cycles for the
+pipeline to empty and 4 more before ``DONE`` is set. The memory contents are
+lost. At the edge that sets ``DONE``, ``RUNNING`` clears, ``issue_hold`` and
+the readies are released, and each bank's result stays in ``BIST_RESULTb``
+until the next start. Pending DMA responses are still delivered during BIST.
 
 Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer on ``clk``. While it is low, and while the synchronizer holds
-the core in reset, ``issue_hold`` is high, ``dma_wr_ready`` and
-``dma_rd_ready`` are low and every ``retR_valid`` and ``dma_rsp_valid`` is
-low, from the moment ``rst_n`` falls. A core reset empties the replay queue,
-the write queues, the DMA read register and the response buffer, clears
-``issue_busy``, the counters, the ECC log and the BIST results, and drops
-queued stores and pending replays. The SRAM contents are kept. Writes that
-were already granted may or may not complete.
+synchronizer on ``clk``. While it is low, and while the synchronizer holds the
+core in reset, ``issue_hold`` is high, ``dma_wr_ready`` and ``dma_rd_ready``
+are low and every ``retR_valid`` and ``dma_rsp_valid`` is low, from the moment
+``rst_n`` falls. A core reset empties the replay queue, the write queues, the
+DMA read register and the response buffer, clears ``issue_busy``, the
+counters, the ECC log, ``ECC_INJECT``, ``BIST_STATUS`` and the BIST results,
+and drops queued stores and pending replays. The SRAM contents are kept.
+Writes that were already granted may or may not complete.
 
 If ``rst_n`` rises at least 100 ps before a ``clk`` edge E1, the first packet
 and the first DMA write or read can be accepted at the third edge after it,
@@ -538,13 +551,13 @@ data or receives an ERROR response. The first access after the core reset is
 served normally once the synchronizer on ``hclk`` has seen the release, at
 most three ``hclk`` edges after ``rst_n`` rises.
 
-``hresetn`` resets the AHB slave and the fabric side of the register
-crossing. It is released synchronously to ``hclk`` as AHB-Lite requires, and
-the slave accepts an address phase in the first ``hclk`` cycle after it
-rises, with ``ahb_hreadyout`` high. During a fabric reset the core keeps
-working and its registers keep their contents. A register write that was in
-flight is either done with its full data or not at all, and a read is
-dropped.
+``hresetn`` resets the AHB slave and the fabric side of the register crossing.
+It is released synchronously to ``hclk`` as AHB-Lite requires, and the slave
+accepts an address phase in the first ``hclk`` cycle after it rises, with
+``ahb_hreadyout`` high. ``hclk`` may stop while ``hresetn`` is low, since the
+core does not need it. During a fabric reset the core keeps working and its
+registers keep their contents. A register write that was in flight is either
+done with its full data or not at all, and a read is dropped.
 
 Figures of the workload run
 ---------------------------

@@ -78,22 +78,21 @@ edge 4, encodes them between edges 4 and 5, and writes at edge 5.
 Top structure
 -------------
 
-================  ==========================================================
-Module            Contents
-================  ==========================================================
-``dmem``          the eight banks, the units below, reset synchronizers,
-                  the port gating during reset
-``dmem_arbiter``  slot and DMA capture, per-bank arbiters, replay queue,
-                  busy scoreboard, write-queue bookkeeping, issue hold,
-                  DMA read register, store data registers, bank commands
-``dmem_return``   per-bank command pipeline to edge 5, return registers,
-                  return crossbar, DMA response buffer, ECC event capture
-``dmem_return_    one column's part of the return crossbar
-merge``
-``dmem_bist``     March C- controller for all banks
-``dmem_ahb``      AHB-Lite slave and the fabric side of the crossing
-``dmem_regs``     core side of the crossing and the registers
-================  ==========================================================
+=====================  ========================================================
+Module                 Contents
+=====================  ========================================================
+``dmem``               the eight banks, the units below, reset synchronizers,
+                       the port gating during reset
+``dmem_arbiter``       slot and DMA capture, per-bank arbiters, replay queue,
+                       busy scoreboard, write-queue bookkeeping, issue hold,
+                       DMA read register, store data registers, bank commands
+``dmem_return``        per-bank command pipeline to edge 5, return registers,
+                       return crossbar, DMA response buffer, ECC event capture
+``dmem_return_merge``  one column's part of the return crossbar
+``dmem_bist``          March C- controller for all banks
+``dmem_ahb``           AHB-Lite slave and the fabric side of the crossing
+``dmem_regs``          core side of the crossing and the registers
+=====================  ========================================================
 
 ``WQ_DEPTH`` and the other sizes are parameters in ``dmem_pkg``, which both
 levels import, so the banks are instantiated with no parameter override.
@@ -195,9 +194,9 @@ ARM set (lowest bank first) carries the inject flag, and the arbiter pulses
 ``inject_used``, which clears ARM.
 
 While BIST runs, the arbiter raises the hold and lowers the DMA readies, and
-once it is idle (queues, replay queue and DMA read register empty, no access
-in flight) the BIST controller drives the bank commands through the same
-edge-1 registers.
+once it is idle (queues, replay queue and DMA read register empty, no packet
+or DMA write captured, nothing granted in the last five cycles) the BIST
+controller drives the bank commands through the same edge-1 registers.
 
 Bank interface
 --------------
@@ -232,7 +231,7 @@ edge-4 registers.
    * - ``bist_en``
      - in
      - 1
-     - static BIST select: raw 288-bit access, code bypassed
+     - quasi-static BIST select: raw 288-bit access, code bypassed
    * - ``bist_clear``
      - in
      - 1
@@ -774,8 +773,9 @@ the BIST select register's output at the top) get no slew repair while the
 case analysis holds, so the clock tree stage lifts it, repairs them as free
 nets and reads the constraints again.
 
-The bank's ``bist_en`` input is constant in the functional and BIST modes and
-changes only in scan shift. Its port buffer is followed by three fixed
+The bank's ``bist_en`` input is held by case analysis in the functional and
+BIST modes. It changes at every BIST start and end, and no bank command comes
+within four cycles of a change. Its port buffer is followed by three fixed
 buffers, which give its paths their hold in shift at no cost at speed.
 
 Repair before detailed routing goes by estimated wires, and the routed clock

@@ -47,8 +47,9 @@ set place_density 0.65
 set port_buffer BUFx3_ASAP7_75t_L
 # inputs under case analysis in some mode, which need their buffer inserted by name
 set case_inputs {bist_en}
-# bist_en is constant at speed and changes only in scan shift, where func-mode hold repair
-# never sees it: a fixed delay after its port buffer gives its paths their hold
+# at speed bist_en changes only at a bist start or end, with no bank command within four
+# cycles, so case analysis holds it and func-mode hold repair never sees it; a fixed delay
+# after its port buffer gives its paths their hold in shift
 set delayed_inputs {bist_en}
 set input_delay_cells 3
 set delay_cell BUFx2_ASAP7_75t_L
