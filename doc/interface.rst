@@ -282,8 +282,8 @@ queue otherwise and written in a later idle cycle of that bank.
 
 A load loses when any of the following holds.
 
-- Another request wins its bank (an earlier slot, the replay head, or an aged
-  DMA read).
+- Another request wins its bank (an aged DMA read, the replay head or an
+  earlier slot).
 - Its line matches a store or DMA write that is queued, or a partial store of
   the previous cycle whose write is still in flight.
 - An earlier slot of the same packet stores to its line, whether that store
@@ -340,8 +340,14 @@ four response buffer entries is free. An accepted read reserves its entry at
 once, so a read never waits for ``dma_rsp_ready``, and a response taken at
 edge e frees its entry for the cycle after e. The read waits in its register
 until its bank is free. From its ninth cycle in the register it goes ahead
-of the slots, but never ahead of a write to its own line that was accepted
-before it. The channel takes one read every two cycles.
+of the replay head and the slots, but never ahead of a write to its own line
+that was accepted before it. The channel takes one read every two cycles.
+
+A read accepted at edge a with no older write to its line queued is granted
+at the latest between edges a+11 and a+12, whatever the slots carry. Before
+edge a+8 it waits only while its bank is taken. A read behind older queued
+writes to its line waits until they have drained, and such a drain can wait
+for an older replayed load to its line.
 
 A read granted between edges k and k+1 enters the response buffer at edge
 k+6, as a replayed load returns, and is shown then if no older response
@@ -382,8 +388,8 @@ line, bank or resource, the outcome is as follows.
      - the store is queued and held until the load is granted; the load
        returns the old data
    * - Replay head against the slots
-     - the replay head wins its bank when a return port is free; a slot load
-       to that bank loses
+     - the replay head wins its bank when a return port is free and no aged
+       DMA read takes the bank; a slot load to that bank loses
    * - A partial store and the accesses behind it
      - the partial store reads the line, merges and writes it two cycles
        later; an access to its line in the next cycle, or to its bank two
@@ -530,15 +536,18 @@ until the next start. Pending DMA responses are still delivered during BIST.
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer on ``clk``. While it is low, and while the synchronizer holds the
-core in reset, ``issue_hold`` is high, ``dma_wr_ready`` and ``dma_rd_ready``
-are low and every ``retR_valid`` and ``dma_rsp_valid`` is low, from the moment
-``rst_n`` falls. A core reset empties the replay queue, the write queues, the
-DMA read register and the response buffer, clears ``issue_busy``, the
+``rst_n`` may be asserted at any time and is released through a two-flop
+synchronizer on ``clk``. From the moment ``rst_n`` falls until the
+synchronizer releases the core, ``issue_hold`` is high, ``dma_wr_ready`` and
+``dma_rd_ready`` are low and every ``retR_valid`` and ``dma_rsp_valid`` is
+low. The core's logic, ``issue_busy`` included, takes the reset at the second
+``clk`` edge after ``rst_n`` falls, or at the third if it falls within about
+100 ps before an edge. The reset empties the replay queue, the write queues,
+the DMA read register and the response buffer, clears ``issue_busy``, the
 counters, the ECC log, ``ECC_INJECT``, ``BIST_STATUS`` and the BIST results,
 and drops queued stores and pending replays. The SRAM contents are kept.
-Writes that were already granted may or may not complete.
+Writes granted before that edge may or may not complete, and a partial store
+completes as a partial store or not at all.
 
 If ``rst_n`` rises at least 100 ps before a ``clk`` edge E1, the first packet
 and the first DMA write or read can be accepted at the third edge after it,
@@ -552,10 +561,13 @@ served normally once the synchronizer on ``hclk`` has seen the release, at
 most three ``hclk`` edges after ``rst_n`` rises.
 
 ``hresetn`` resets the AHB slave and the fabric side of the register crossing.
-It is released synchronously to ``hclk`` as AHB-Lite requires, and the slave
-accepts an address phase in the first ``hclk`` cycle after it rises, with
-``ahb_hreadyout`` high. ``hclk`` may stop while ``hresetn`` is low, since the
-core does not need it. During a fabric reset the core keeps working and its
+The slave enters reset at the second rising ``hclk`` edge at which ``hresetn``
+is low, so ``hresetn`` must be low across at least two rising edges. It is
+released synchronously to ``hclk`` as AHB-Lite requires, the slave takes the
+release at once, and it accepts an address phase in the first ``hclk`` cycle
+after ``hresetn`` rises, with ``ahb_hreadyout`` high. ``hclk`` may stop while
+``hresetn`` is low, once those two rising edges have passed, since the core
+does not need it. During a fabric reset the core keeps working and its
 registers keep their contents. A register write that was in flight is either
 done with its full data or not at all, and a read is dropped.
 

@@ -128,16 +128,17 @@ A bank's arbiter takes the first of the following that applies.
 
 1. A partial store was granted to the bank two cycles earlier. Nothing is
    granted, because the SRAM access would meet its write-back.
-2. The replay head targets the bank and a return port is free (some slot
-   carries no load, or a load to the head's bank). If an older queued write
-   to its line exists (an entry of the bank's queue without the head's wait
-   bit), the queue head drains instead, if it may. If its line is the line of
-   a partial store granted in the previous cycle, this rule does not apply
-   and the bank goes to the next one, as it does when neither the replay
-   head nor the queue head can be granted.
-3. The DMA read, from its ninth cycle in the register (a read accepted at
-   edge a is arbitrated here from edge a+8), under the same rules as the
-   replay head.
+2. The DMA read, from its ninth cycle in the register (a read accepted at
+   edge a is arbitrated here from edge a+8). If an older queued write to its
+   line exists (an entry of the bank's queue to its line without the read's
+   wait bit), the queue head drains instead, if it may. If its line is the
+   line of a partial store granted in the previous cycle, this rule does not
+   apply, nothing is granted or drained on its behalf, and the bank goes to
+   the next rule, as it does when neither the read nor the queue head can be
+   granted.
+3. The replay head, if it targets the bank and a return port is free (some
+   slot carries no load, or a load to the head's bank), under the same rules
+   as the aged read.
 4. The first slot, in order 0, 1, 2, that targets the bank and may take it. A
    load may take it unless its line is the line of the previous cycle's
    partial store, matches a queued write of the bank or an earlier slot's
@@ -154,6 +155,10 @@ A bank's arbiter takes the first of the following that applies.
    packet or the DMA write to its line. A write accepted after it carries its
    wait bit and waits for it instead. A store accepted in the cycle in which
    the read is granted gets no wait bit for it.
+
+The aged read comes before the replay head because an unbroken stream of
+slot loads to one bank keeps a replay head in that bank. A read ages at most
+once in nine cycles, so the replay head loses little.
 
 Loads that do not take their bank lose. A store that does not take its bank
 is queued, and so is a DMA write, in the cycle in which it is arbitrated.
@@ -202,8 +207,8 @@ Bank interface
 --------------
 
 The bank's inputs are driven from the top's edge-1 registers and captured by
-the bank at edge 2, except the static ones. Its outputs come from its own
-edge-4 registers.
+the bank at edge 2, except the reset and the static ones. Its outputs come
+from its own edge-4 registers.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +224,7 @@ edge-4 registers.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the top's synchronizer, active low
+     - synchronous reset from the top's reset logic, active low
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -341,6 +346,10 @@ and records its line and the lowest mismatching macro.
 
 SRAM chip enables are held low while ``scan_en`` is high.
 
+Outside test mode ``rst_n`` comes from flip-flops of the top's reset logic,
+so it changes only at ``clk`` edges and every bank register takes it at the
+same edge. The SRAMs are not reset.
+
 Error correcting code
 ---------------------
 
@@ -389,10 +398,11 @@ reset), and raises an acknowledge level, synchronized back to ``hclk``. The
 slave then ends the data phase with ``ahb_hreadyout`` high and lowers the
 request, and the core lowers the acknowledge in turn (four-phase handshake).
 
-Each side sees the other's reset through a synchronizer. The core side
-abandons a request that it has not yet acted on when the fabric reset is
-seen. The fabric side answers ERROR while the core is seen in reset,
-including a transfer that is waiting for its acknowledge.
+Each side sees the other's reset through a synchronizer on its own clock,
+which, like the core's, asserts the logic's reset at an edge of that clock.
+The core side abandons a request that it has not yet acted on when the
+fabric reset is seen. The fabric side answers ERROR while the core is seen in
+reset, including a transfer that is waiting for its acknowledge.
 
 Resets, test and clock gating
 -----------------------------
@@ -402,9 +412,15 @@ scan flip-flops have no asynchronous reset. Only the reset synchronizers use
 asynchronous flip-flops, and they are bypassed in ``test_mode`` and kept off
 the scan chains.
 
-The core reset synchronizer's output also gates the port outputs directly:
-its asynchronous assertion forces ``issue_hold`` high, the DMA readies low and
-every return and response valid low at once.
+Only the port gating follows the core reset synchronizer's asynchronous
+clear, which forces ``issue_hold`` high, the DMA readies low and every return
+and response valid low as soon as ``rst_n`` falls. The logic's reset is
+asserted at the next ``clk`` edge by a flip-flop beside the synchronizer, so
+every flip-flop of the core and the banks enters reset at the edge after
+that, whatever the skew of the reset tree. Both are released together by
+the synchronizer. The AHB slave's reset is ``hresetn`` with its assertion held
+to the next ``hclk`` edge by a flip-flop in the same way, and its release
+taken at once.
 
 Clock gates, SRAMs and synchronizers are instantiated through wrappers. The
 clock gates' test enable is ``scan_en``. Scan flip-flops are swapped in after
