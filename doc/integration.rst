@@ -62,7 +62,9 @@ Clocks, resets and test
 asserted at any time and is synchronized inside; for the first accepted
 transfer to come at the third edge after its release, it must rise at least
 100 ps before a ``clk`` edge. ``hresetn`` must be released synchronously to
-``hclk``, as AHB-Lite requires. In functional use ``scan_en`` and
+``hclk``, as AHB-Lite requires, and must stay low across at least three
+rising ``hclk`` edges, since the AHB slave takes its assertion on an edge.
+In functional use ``scan_en`` and
 ``test_mode`` must be low. In scan test, ``test_mode`` high bypasses the reset
 synchronizers and ``scan_en`` high shifts the 48 chains from ``scan_in`` to
 ``scan_out``. Chains 0 to 31 lie in the banks (chain ``4b + c`` is chain c of

@@ -283,7 +283,8 @@ queue otherwise and written in a later idle cycle of that bank.
 A load loses when any of the following holds.
 
 - Another request wins its bank (an aged DMA read, the replay head or an
-  earlier slot).
+  earlier slot), or a queued write drains ahead of an aged DMA read or the
+  replay head.
 - Its line matches a store or DMA write that is queued, or a partial store of
   the previous cycle whose write is still in flight.
 - An earlier slot of the same packet stores to its line, whether that store
@@ -343,11 +344,13 @@ until its bank is free. From its ninth cycle in the register it goes ahead
 of the replay head and the slots, but never ahead of a write to its own line
 that was accepted before it. The channel takes one read every two cycles.
 
-A read accepted at edge a with no older write to its line queued is granted
-at the latest between edges a+11 and a+12, whatever the slots carry. Before
-edge a+8 it waits only while its bank is taken. A read behind older queued
-writes to its line waits until they have drained, and such a drain can wait
-for an older replayed load to its line.
+A read accepted at edge a with no older write to its line queued (a store of
+its packet and the DMA write accepted with it count as older) is granted at
+the latest between edges a+11 and a+12, whatever the slots carry. Before edge
+a+8 it waits while its bank is taken, or while a partial store blocks its line
+or bank. A read behind older queued writes to its line waits until they have
+drained, and the queue drains in order, so it can wait for an older replayed
+load to the line of any entry ahead of them, and so for a free return port.
 
 A read granted between edges k and k+1 enters the response buffer at edge
 k+6, as a replayed load returns, and is shown then if no older response
@@ -388,8 +391,11 @@ line, bank or resource, the outcome is as follows.
      - the store is queued and held until the load is granted; the load
        returns the old data
    * - Replay head against the slots
-     - the replay head wins its bank when a return port is free and no aged
-       DMA read takes the bank; a slot load to that bank loses
+     - the replay head takes its bank when a return port is free, no aged
+       DMA read takes the bank, and neither the previous cycle's partial
+       store nor one of two cycles earlier blocks its line or bank; if an
+       older write to its line is queued, the queue head drains instead;
+       either way a slot load to that bank loses
    * - A partial store and the accesses behind it
      - the partial store reads the line, merges and writes it two cycles
        later; an access to its line in the next cycle, or to its bank two
@@ -561,12 +567,13 @@ served normally once the synchronizer on ``hclk`` has seen the release, at
 most three ``hclk`` edges after ``rst_n`` rises.
 
 ``hresetn`` resets the AHB slave and the fabric side of the register crossing.
-The slave enters reset at the second rising ``hclk`` edge at which ``hresetn``
-is low, so ``hresetn`` must be low across at least two rising edges. It is
+The slave enters reset at the second rising ``hclk`` edge after ``hresetn``
+falls, or at the third if it falls within about 100 ps before an edge, so
+``hresetn`` must be low across at least three rising edges. It is
 released synchronously to ``hclk`` as AHB-Lite requires, the slave takes the
 release at once, and it accepts an address phase in the first ``hclk`` cycle
 after ``hresetn`` rises, with ``ahb_hreadyout`` high. ``hclk`` may stop while
-``hresetn`` is low, once those two rising edges have passed, since the core
+``hresetn`` is low, once those three rising edges have passed, since the core
 does not need it. During a fabric reset the core keeps working and its
 registers keep their contents. A register write that was in flight is either
 done with its full data or not at all, and a read is dropped.
