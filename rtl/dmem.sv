@@ -614,7 +614,7 @@ module dmem
     .inject_used       (inject_used),
     .ev_lost_loads     (ev_lost_loads),
     .ev_queued         (ev_queued),
-    .issue_hold        (issue_hold)
+    .issue_hold        (issue_hold_raw)
   );
 
   // port gating during a core reset, effective as soon as rst_n falls
