@@ -30,6 +30,15 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder left the banks' registers some 25 ps before the top's (run 26, flat
+# timing), which cost the slot ports' hold against the mean of all registers, so each
+# bank's clock pin is delayed by buffers until its registers meet the top's mean
+if {[info exists block_clock_pins] && [llength $block_clock_pins]} {
+  set view [lsearch -inline -glob $::env(LIB_FILES) $block_clock_view]
+  delay_block_clock_pins clk [lmap pin [get_pins $block_clock_pins] {get_full_name $pin}] $view \
+    $block_clock_buffer $block_clock_most_buffers
+}
+
 puts "after the tree, before repair"
 report_wns
 report_tns

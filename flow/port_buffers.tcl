@@ -106,3 +106,67 @@ proc clock_one_buffer_earlier {patterns} {
   }
   return $moved
 }
+
+# late arrival of a pin at the slow corner, in ps
+proc late_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# mean late arrival at the clock pins of the rising edge registers of a clock
+proc register_mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "register_mean_arrival: no register of $clock has an arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# the late insertion delay behind a block's clock pin, from its view (first entry of the table)
+proc view_insertion_delay {view_file} {
+  set channel [open $view_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> delay]} {
+    error "view_insertion_delay: no max_clock_tree_path in $view_file"
+  }
+  return $delay
+}
+
+# Each block's clock pin is delayed by buffers in front of it until its registers, at the
+# pin's arrival plus the view's insertion delay, are no earlier than the mean of the top's
+# registers by more than half a buffer.
+proc delay_block_clock_pins {clock clock_pins view_file buffer_cell most_buffers} {
+  set insertion [view_insertion_delay $view_file]
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach name $clock_pins {
+    set target [register_mean_arrival $clock]
+    set arrival [late_arrival $name]
+    set step 0.0
+    set added 0
+    while {$target - $arrival - $insertion > $step / 2 && $added < $most_buffers} {
+      lassign [split $name /] inst_name term_name
+      set box [[[$block findInst $inst_name] findITerm $term_name] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+      set base [regsub -all {[^A-Za-z0-9_]} $name _]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] -location [list $x $y] \
+        -buffer_name ${base}_delay -net_name ${base}_delay_net
+      estimate_parasitics -placement
+      set before $arrival
+      set arrival [late_arrival $name]
+      set step [expr {$arrival - $before}]
+      incr added
+    }
+    puts [format "clock: %s at %.1f ps after %d buffers, its registers %+.1f ps from the top's mean of %.1f ps" \
+      $name $arrival $added [expr {$arrival + $insertion - $target}] $target]
+  }
+}

@@ -148,10 +148,18 @@ set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_cluster_size 64
 set cts_wire_layer M5
 set cts_max_skew 30
+# buffers in front of each bank's clock pin, up to this many, bring its registers to the top's mean
+set block_clock_pins {u_bank*/clk}
+set block_clock_view *dmem_bank_SS.lib
+set block_clock_buffer BUFx4_ASAP7_75t_L
+set block_clock_most_buffers 4
 
-# the slot capture gates one buffer early: a port's hold is judged from the mean arrival
-# with no credit for the tree that its reference and the register share
-set early_clock_gates {u_arbiter.g_cap_data*.u_gate.u_icg}
+# the capture gates of the slots and the DMA write one buffer early: a port's hold is judged
+# from the mean arrival with no credit for the tree that its reference and the register
+# share. The store and DMA data copies that take the captured data go early with them,
+# since a copy clocked at the mean missed hold behind an early capture register.
+set early_clock_gates {u_arbiter.g_cap_data*.u_gate.u_icg u_arbiter.g_st_data*.u_gate.u_icg
+  u_arbiter.u_write_gate.u_icg u_arbiter.u_dma_data_gate.u_icg}
 # chains taken leaf by leaf once the tree stands (flow/scan_reorder.tcl)
 set scan_leaf_order 1
 # held by case analysis in every mode, so repair leaves them unbuffered unless told
