@@ -414,13 +414,18 @@ the scan chains.
 
 Only the port gating follows the core reset synchronizer's asynchronous
 clear, which forces ``issue_hold`` high, the DMA readies low and every return
-and response valid low as soon as ``rst_n`` falls. The logic's reset is
-asserted at the next ``clk`` edge by a flip-flop beside the synchronizer, so
-every flip-flop of the core and the banks enters reset at the edge after
-that, whatever the skew of the reset tree. Both are released together by
-the synchronizer. The AHB slave's reset is ``hresetn`` with its assertion held
-to the next ``hclk`` edge by a flip-flop in the same way, and its release
-taken at once.
+and response valid low as soon as ``rst_n`` falls. The logic's reset comes
+from a plain flip-flop beside the synchronizer's second stage, which samples
+the first stage. The clear empties the first stage at once, so every fall of
+``rst_n``, however short, gives the logic one reset edge at least, and every
+flip-flop of the core and the banks takes it at the same edge, whatever the
+skew of the reset tree. That flip-flop and the second stage rise together at
+the release. The AHB slave's reset is ``hresetn`` with its assertion held to
+the next ``hclk`` edge by a flip-flop, and its release taken at once. In the
+one ``hclk`` cycle after a release that flip-flop is still low, so an
+``hresetn`` that falls again within it reaches the slave at once. Every
+register of the slave was reset at the edge before, and from that state the
+request to the core cannot rise within one cycle, so no transfer starts.
 
 Clock gates, SRAMs and synchronizers are instantiated through wrappers. The
 clock gates' test enable is ``scan_en``. Scan flip-flops are swapped in after
