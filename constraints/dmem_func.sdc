@@ -9,7 +9,7 @@ set_timing_derate -late 1.05
 
 # functional mode: the bist select register holds 0, so its QN output is 1
 set_case_analysis 1 [get_pins {u_bist.bist_en$_*/QN}]
-# functional use: test mode low, so the reset synchronizers are not bypassed
+# functional use: test mode low, so the port gating follows the core reset synchronizer
 set_case_analysis 0 [get_ports test_mode]
 # functional use: scan enable low, as the interface requires, so no shift path is timed at speed
 set_case_analysis 0 [get_ports scan_en]

@@ -73,40 +73,28 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 check_antennas
 
 detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1 {*}$detail_route_options
+set first_violations [detailed_route_num_drvs]
 
-# a second call starts from the first one's wires with its cost schedule afresh
-if {[info exists detail_route_again_options] && [detailed_route_num_drvs] > 0} {
-  puts "route: [detailed_route_num_drvs] violations left, routing again from these wires"
+# A second call starts from the first one's wires with its cost schedule afresh. It can also
+# leave more violations than it started from (506 to 1,588 on the top of run 29), so the
+# route that goes on is the call's with fewer, finished by flow/route_finish.tcl.
+set kept 8_route_calls
+if {[info exists detail_route_again_options] && $first_violations > 0} {
+  write_db $results/8_route_first.odb
+  file copy -force $results/reports/route_drc.rpt $results/reports/route_drc_first.rpt
+  puts "route: $first_violations violations left, routing again from these wires"
   detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1 {*}$detail_route_again_options
+  set second_violations [detailed_route_num_drvs]
+  if {$second_violations > $first_violations} {
+    puts "route: the second call left $second_violations violations and the first $first_violations, so the first call's route goes on"
+    file copy -force $results/reports/route_drc.rpt $results/reports/route_drc_second.rpt
+    file copy -force $results/reports/route_drc_first.rpt $results/reports/route_drc.rpt
+    set kept 8_route_first
+  }
 }
-check_placement
-global_connect
-
-# write before extraction, which drops the router's patches
-write_db $results/8_route.odb
-write_def $results/8_route.def
-
-# a layout with shorts left by the router cannot be extracted: it is kept as it is, without
-# parasitics, so that its faults can be judged, and timing is read on the global routes
-file delete $results/8_route.spef
-if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
-  puts "route: no extraction, the layout has faults: $message"
-  estimate_parasitics -global_routing
-  puts "global routes, not extracted"
-} else {
-  write_spef $results/8_route.spef
-  read_spef $results/8_route.spef
-  puts "extracted routes"
+if {$kept eq "8_route_calls"} {
+  write_db $results/8_route_calls.odb
 }
-report_worst_slack -max
-report_wns
-report_tns
-report_worst_slack -min
-report_wns -min
-report_tns -min
-report_clock_skew
-report_checks -path_delay max -group_path_count 3 -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-puts "cells: [llength [[ord::get_db_block] getInsts]]"
+set channel [open $results/8_route_kept.txt w]
+puts $channel $kept
+close $channel

@@ -8,27 +8,25 @@ module dmem_reset_sync (
 
   logic meta;
   logic sync;
-  logic held;
 
-  // the only asynchronous flip-flops of the design
+  // the only asynchronous flip-flop of each synchronizer
   always_ff @(posedge clk or negedge raw_rst_n) begin
     if (!raw_rst_n) begin
       meta <= 1'b0;
-      sync <= 1'b0;
     end else begin
       meta <= 1'b1;
-      sync <= meta;
     end
   end
 
-  // the logic's reset comes from a plain flip-flop beside sync, so that every flip-flop behind it
-  // enters reset on one edge; only the port gating follows the asynchronous clear at once
+  // The second stage has no clear, so the logic's reset is asserted and released on clock
+  // edges and every flip-flop behind it takes it at the same edge. A fall of raw_rst_n
+  // however short still clears the first stage, so it always gives one reset edge.
   always_ff @(posedge clk) begin
-    held <= meta;
+    sync <= meta;
   end
 
-  // scan test drives the resets straight from the pin
-  assign gate_n = test_mode ? raw_rst_n : sync;
-  assign rst_n = test_mode ? raw_rst_n : held;
+  // only the port gating follows the raw reset at once; scan test drives it from the pin
+  assign gate_n = test_mode ? raw_rst_n : (raw_rst_n & sync);
+  assign rst_n = sync;
 
 endmodule

@@ -65,14 +65,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.*", "u_core_reset_fabric.*"]
 modes = ["func", "bist"]
-reason = "the core reset is asynchronous, and reaches the logic of each clock domain only through that domain's synchronizer, whose plain flip-flop beside the last stage gives the logic a reset that is asserted and released on clock edges"
+reason = "the core reset is asynchronous, and reaches the logic of each clock domain only through that domain's two-stage synchronizer, whose first stage it clears at once and whose second stage, a plain flip-flop, gives the logic a reset that is asserted and released on clock edges"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["issue_hold", "dma_wr_ready", "dma_rd_ready", "dma_rsp_valid", "ret0_valid", "ret1_valid", "ret2_valid"]
 modes = ["func", "bist"]
-reason = "port gating: the core synchronizer's asynchronous clear forces issue_hold high and the DMA readies and every return and response valid low as soon as rst_n falls, so that no port accepts or offers a transfer while the core enters reset; these outputs reach no register of the block, and they are released with the logic's reset on a clock edge"
+reason = "port gating: rst_n itself forces issue_hold high and the DMA readies and every return and response valid low as soon as it falls, so that no port accepts or offers a transfer while the core enters reset; these seven outputs reach no register of the block, and they are released with the logic's reset, from the synchronizer's second stage, on a clock edge"
 
 [[crossing]]
 scheme = "reset"
@@ -85,7 +85,7 @@ reason = "the fabric reset is synchronous to hclk, and reaches the clk domain on
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so scan drives the resets straight from the pins"
+reason = "scan shift: test_mode takes the port gating straight from rst_n, and the synchronizers' second stages, like every plain flip-flop, shift on the scan chains"
 
 [[crossing]]
 scheme = "static"
