@@ -9,7 +9,7 @@ set_timing_derate -late 1.05
 
 # bist mode: the bist select register holds 1, so its QN output is 0
 set_case_analysis 0 [get_pins {u_bist.bist_en$_*/QN}]
-# functional use: test mode low, so the reset synchronizers are not bypassed
+# functional use: test mode low, so the port gating follows the core reset synchronizer
 set_case_analysis 0 [get_ports test_mode]
 # bist at speed: scan enable low, as in functional use, so no shift path is timed at speed
 set_case_analysis 0 [get_ports scan_en]
