@@ -12,6 +12,21 @@ PIPELINE_DMA := -e 's/^  SLOTS: 3;/  SLOTS: 2;/' \
                 -e 's/^  REPLAY_ENTRIES: 4;/  REPLAY_ENTRIES: 3;/' \
                 -e 's/^  WQ_ENTRIES: 4;/  WQ_ENTRIES: 3;/' \
                 -e 's/^  DMA_PORT: false;/  DMA_PORT: true;/'
+PIPELINE_STREAM := -e 's/^  SLOTS: 3;/  SLOTS: 1;/' \
+                   -e 's/^  BANKS: 2;/  BANKS: 1;/' \
+                   -e 's/^  LINES: 2;/  LINES: 3;/' \
+                   -e 's/^  STORE_LINES: 2;/  STORE_LINES: 3;/' \
+                   -e 's/^  PARTIAL_LINES: 2;/  PARTIAL_LINES: 3;/' \
+                   -e 's/^  REPLAY_ENTRIES: 4;/  REPLAY_ENTRIES: 3;/' \
+                   -e 's/^  WQ_ENTRIES: 4;/  WQ_ENTRIES: 2;/' \
+                   -e 's/^  DMA_PORT: false;/  DMA_PORT: true;/'
+PIPELINE_RMW := -e 's/^  SLOTS: 3;/  SLOTS: 2;/' \
+                -e 's/^  BANKS: 2;/  BANKS: 1;/' \
+                -e 's/^  LINES: 2;/  LINES: 3;/' \
+                -e 's/^  PARTIAL_LINES: 2;/  PARTIAL_LINES: 1;/' \
+                -e 's/^  REPLAY_ENTRIES: 4;/  REPLAY_ENTRIES: 3;/' \
+                -e 's/^  WQ_DEPTH: 1;/  WQ_DEPTH: 3;/' \
+                -e 's/^  WQ_ENTRIES: 4;/  WQ_ENTRIES: 5;/'
 
 # $(1) name, $(2) source, $(3) sed edits, $(4) settings that must be in the result,
 # $(5) deadlock detection, $(6) expected error ("" for none)
@@ -44,9 +59,10 @@ define model_run
 	fi
 endef
 
-.PHONY: model model-messages model-pipeline model-pipeline-dma model-faults cases cases-check
+.PHONY: model model-messages model-pipeline model-pipeline-dma model-pipeline-stream \
+        model-pipeline-rmw model-faults cases cases-check
 
-model: model-messages model-pipeline model-pipeline-dma
+model: model-messages model-pipeline model-pipeline-dma model-pipeline-stream model-pipeline-rmw
 
 model-messages:
 	$(call model_run,messages,$(MODEL_SRC)/dmem_messages.m,-e '',,off,)
@@ -57,7 +73,13 @@ model-pipeline:
 model-pipeline-dma:
 	$(call model_run,pipeline_dma,$(MODEL_SRC)/dmem_pipeline.m,$(PIPELINE_DMA),SLOTS=2 DMA_PORT=true,stuck,)
 
-# literal readings of three arbitration rules, each of which must still fail
+model-pipeline-stream:
+	$(call model_run,pipeline_stream,$(MODEL_SRC)/dmem_pipeline.m,$(PIPELINE_STREAM),SLOTS=1 LINES=3 DMA_PORT=true,stuck,)
+
+model-pipeline-rmw:
+	$(call model_run,pipeline_rmw,$(MODEL_SRC)/dmem_pipeline.m,$(PIPELINE_RMW),SLOTS=2 LINES=3 WQ_DEPTH=3,stuck,)
+
+# literal readings of arbitration rules, each of which must still fail
 model-faults: MODEL_THREADS := 1
 model-faults:
 	$(call model_run,fault_head_blocks,$(MODEL_SRC)/dmem_pipeline.m,$(PIPELINE_DMA) \
@@ -66,6 +88,10 @@ model-faults:
 	  -e 's/^  DMA_WRITE_ALWAYS_WAITS: false;/  DMA_WRITE_ALWAYS_WAITS: true;/',DMA_WRITE_ALWAYS_WAITS=true,stuck,DMA read returned wrong data)
 	$(call model_run,fault_dma_bit_kept,$(MODEL_SRC)/dmem_pipeline.m,$(PIPELINE_DMA) \
 	  -e 's/^  NEW_ENTRY_KEEPS_DMA_BIT: false;/  NEW_ENTRY_KEEPS_DMA_BIT: true;/',NEW_ENTRY_KEEPS_DMA_BIT=true,stuck,no progress in an idle cycle)
+	$(call model_run,fault_head_first,$(MODEL_SRC)/dmem_pipeline.m,$(PIPELINE_STREAM) \
+	  -e 's/^  HEAD_BEFORE_AGED_READ: false;/  HEAD_BEFORE_AGED_READ: true;/',HEAD_BEFORE_AGED_READ=true,stuck,aged DMA read waits past its bound)
+	$(call model_run,fault_blocked_drain,$(MODEL_SRC)/dmem_pipeline.m,$(PIPELINE_RMW) \
+	  -e 's/^  BLOCKED_LINE_DRAINS: false;/  BLOCKED_LINE_DRAINS: true;/',BLOCKED_LINE_DRAINS=true,stuck,request lost its bank to a rule that does not apply)
 
 cases:
 	$(PYTHON) model/dmem_ref.py

@@ -4,6 +4,8 @@ const
   SLOTS: 3;
   BANKS: 2;
   LINES: 2;
+  STORE_LINES: 2;
+  PARTIAL_LINES: 2;
   OTHER_LINES: 1;
   TAGS: 2;
   REPLAY_ENTRIES: 4;
@@ -11,6 +13,7 @@ const
   WQ_ENTRIES: 4;
   DMA_PORT: false;
   DMA_READ_AGE: 2;
+  DMA_READ_LIMIT: 5;
   RSP_ENTRIES: 1;
   RETURN_EDGES: 2;
 
@@ -19,6 +22,8 @@ const
   DMA_WRITE_ALWAYS_WAITS: false;
   NEW_ENTRY_KEEPS_DMA_BIT: false;
   DMA_READ_WAITS_ON_ANY_WRITE: false;
+  HEAD_BEFORE_AGED_READ: false;
+  BLOCKED_LINE_DRAINS: false;
 
 type
   bank_t: 0..BANKS-1;
@@ -66,8 +71,9 @@ var
   dr_valid: boolean;
   dr_bank: bank_t;
   dr_line: line_t;
-  dr_age: 0..DMA_READ_AGE;
+  dr_age: 0..DMA_READ_LIMIT;
   dr_first: boolean;
+  dr_behind: boolean;
   dr_expect: value_t;
 
   rmw1: array [bank_t] of rmw_t;
@@ -98,6 +104,8 @@ var
   dr_bank0: bank_t;
   dr_line0: line_t;
   rmw_new: array [bank_t] of rmw_t;
+  blocked_drain: array [bank_t] of boolean;
+  blocked_drain_line: array [bank_t] of line_t;
   rmw_active0: boolean;
   pending0: boolean;
   port_seen: boolean;
@@ -286,19 +294,32 @@ begin
   undefine dr_line;
   undefine dr_age;
   undefine dr_first;
+  undefine dr_behind;
   undefine dr_expect;
 end;
 
--- rules 2 and 3: the replay head, or the aged DMA read
+-- rules 2 and 3: the aged DMA read, or the replay head
 procedure arbitrate_older(b: bank_t; l: line_t; head: boolean);
+var blocked: boolean;
 begin
-  if older_write(b, l, head, wq_count[b]) then
-    if queue_may_drain(b) then
-      drain(b);
-    elsif HEAD_BLOCKS_BANK then
-      taken[b] := true;
+  blocked := rmw_line(b, l);
+  if taken[b] then
+    -- a drain for a blocked line is harmless where this rule drains the same head
+    if blocked_drain[b] & !blocked then
+      if l = blocked_drain_line[b] | older_write(b, l, head, wq_count[b]) then
+        blocked_drain[b] := false;
+      else
+        error "request lost its bank to a rule that does not apply";
+      endif;
     endif;
-  elsif rmw_line(b, l) then
+  elsif older_write(b, l, head, wq_count[b]) & (!blocked | BLOCKED_LINE_DRAINS)
+        & queue_may_drain(b) then
+    if blocked then
+      blocked_drain[b] := true;
+      blocked_drain_line[b] := wq[b][0].line;
+    endif;
+    drain(b);
+  elsif blocked | older_write(b, l, head, wq_count[b]) then
     if HEAD_BLOCKS_BANK then
       taken[b] := true;
     endif;
@@ -309,8 +330,23 @@ begin
   endif;
 end;
 
+procedure aged_read_rule();
+begin
+  if dr_valid & dr_age >= DMA_READ_AGE then
+    arbitrate_older(dr_bank, dr_line, false);
+  endif;
+end;
+
+procedure head_rule();
+begin
+  if has_head & port_free then
+    arbitrate_older(head_bank, rq[0].line, true);
+  endif;
+end;
+
 procedure slot_load(b: bank_t; l: line_t; g: tag_t);
 var expect: value_t;
+    may_win: boolean;
 begin
   accepted := true;
   packet_loads := packet_loads + 1;
@@ -318,8 +354,12 @@ begin
   if watched(b, l) then
     expect := arch;
   endif;
-  if !taken[b] & !rmw_line(b, l) & !store_line[b][l] & !busy0[g] & !load_tag[g]
-     & !(exists i: wpos_t do i < old_entries[b] & wq[b][i].line = l endexists) then
+  may_win := !rmw_line(b, l) & !store_line[b][l] & !busy0[g] & !load_tag[g]
+              & !(exists i: wpos_t do i < old_entries[b] & wq[b][i].line = l endexists);
+  if taken[b] & blocked_drain[b] & l != blocked_drain_line[b] & may_win then
+    error "request lost its bank to a rule that does not apply";
+  endif;
+  if !taken[b] & may_win then
     take(b);
     if exists i: rpos_t do i < rq_count & rq[i].tag = g endexists then
       error "load passes an older load to its tag";
@@ -379,9 +419,15 @@ begin
     busy_hold[head_tag] := RETURN_EDGES;
   endif;
 
+  -- wait bound of a read with no older write to its line
   if dr_valid then
+    dr_behind := dr_behind | older_write(dr_bank, dr_line, false, wq_count[dr_bank]);
+    if !dr_behind & dr_age = DMA_READ_LIMIT then
+      error "aged DMA read waits past its bound";
+    endif;
     dr_first := false;
-    if dr_age < DMA_READ_AGE then
+    -- a read behind an older write stops counting once aged, to save states
+    if dr_age < (dr_behind ? DMA_READ_AGE : DMA_READ_LIMIT) then
       dr_age := dr_age + 1;
     endif;
   endif;
@@ -414,6 +460,8 @@ begin
   undefine dr_bank0;
   undefine dr_line0;
   undefine rmw_new;
+  undefine blocked_drain;
+  undefine blocked_drain_line;
   undefine rmw_active0;
   undefine pending0;
   undefine port_seen;
@@ -446,6 +494,7 @@ begin
   undefine dr_line;
   undefine dr_age;
   undefine dr_first;
+  undefine dr_behind;
   undefine dr_expect;
   for g: tag_t do
     busy_hold[g] := 0;
@@ -461,7 +510,7 @@ end;
 -- edge values, write-backs, rules 1 to 3
 ruleset free: boolean do
   rule "cycle start"
-    phase = 0 & (free | (rq_count > 0 & !hold))
+    phase = 0 & (free | (rq_count > 0 & !hold & BANKS > 1))
   ==>
   begin
     port_free := free;
@@ -498,6 +547,8 @@ ruleset free: boolean do
       bank_writes[b] := 0;
       undefine rmw_new[b];
       rmw_new[b].valid := false;
+      blocked_drain[b] := false;
+      undefine blocked_drain_line[b];
       for l: line_t do
         store_line[b][l] := false;
       endfor;
@@ -514,12 +565,12 @@ ruleset free: boolean do
       endif;
     endfor;
 
-    if has_head & port_free & !taken[head_bank] then
-      arbitrate_older(head_bank, rq[0].line, true);
-    endif;
-
-    if dr_valid & dr_age >= DMA_READ_AGE & !taken[dr_bank] then
-      arbitrate_older(dr_bank, dr_line, false);
+    if HEAD_BEFORE_AGED_READ then
+      head_rule();
+      aged_read_rule();
+    else
+      aged_read_rule();
+      head_rule();
     endif;
 
     phase := 1;
@@ -567,6 +618,7 @@ end;
 ruleset b: bank_t; l: line_t; p: boolean; x: bit_t do
   rule "slot store"
     phase >= 1 & phase <= SLOTS & slot_allowed(STORE, b)
+    & (b = 0 -> (l < STORE_LINES & (p -> l < PARTIAL_LINES)))
     & (b != 0 -> (l < OTHER_LINES & !p)) & (!watched(b, l) -> x = 0)
   ==>
   begin
@@ -612,6 +664,7 @@ ruleset wv: boolean; wb: bank_t; wl: line_t; wx: bit_t;
       dr_line := rl;
       dr_age := 0;
       dr_first := true;
+      dr_behind := false;
       if watched(rb, rl) then
         dr_expect := arch;
       endif;
