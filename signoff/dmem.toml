@@ -68,13 +68,6 @@ modes = ["func", "bist"]
 reason = "the core reset is asynchronous, and reaches the logic of each clock domain only through that domain's two-stage synchronizer, whose first stage it clears at once and whose second stage, a plain flip-flop, gives the logic a reset that is asserted and released on clock edges"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["issue_hold", "dma_wr_ready", "dma_rd_ready", "dma_rsp_valid", "ret0_valid", "ret1_valid", "ret2_valid"]
-modes = ["func", "bist"]
-reason = "port gating: rst_n itself forces issue_hold high and the DMA readies and every return and response valid low as soon as it falls, so that no port accepts or offers a transfer while the core enters reset; these seven outputs reach no register of the block, and they are released with the logic's reset, from the synchronizer's second stage, on a clock edge"
-
-[[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_fabric_reset.*"]
