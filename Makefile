@@ -254,9 +254,13 @@ $(bank)/7_cts.odb: $(bank)/stamps/cts
 	$(call step,7_cts,$(call corners_pnr_cmd,flow/cts.tcl))
 
 $(bank)/stamps/route: $(bank)/7_cts.odb FORCE
-	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/route.tcl flow/route_finish.tcl,$(call corners_pnr_cmd,))
-$(bank)/8_route.odb: $(bank)/stamps/route
-	$(call step,8_route,{ $(call corners_pnr_cmd,flow/route.tcl) && $(call corners_pnr_cmd,flow/route_finish.tcl); })
+	$(call stamp,$< $(BANK_CORNERS_FLOW) flow/route.tcl,$(call corners_pnr_cmd,))
+$(bank)/8_route_kept.txt: $(bank)/stamps/route
+	$(call step,8_route_calls,$(call corners_pnr_cmd,flow/route.tcl))
+$(bank)/stamps/route_finish: $(bank)/8_route_kept.txt FORCE
+	$(call stamp,$< $(bank)/$$(cat $<).odb $(BANK_CORNERS_FLOW) flow/route_finish.tcl,$(call corners_pnr_cmd,))
+$(bank)/8_route.odb: $(bank)/stamps/route_finish
+	$(call step,8_route,$(call corners_pnr_cmd,flow/route_finish.tcl))
 
 # repair on the route's own extraction, and the changed nets routed again
 $(bank)/stamps/eco: $(bank)/8_route.odb FORCE
@@ -420,9 +424,13 @@ $(top)/8_global_route.odb: $(top)/7_cts.odb FORCE
 	@grep "^global route only" $(top)/logs/8_global_route.log
 
 $(top)/stamps/route: $(top)/7_cts.odb FORCE
-	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/route.tcl flow/route_finish.tcl,$(call top_corners_cmd,))
-$(top)/8_route.odb: $(top)/stamps/route
-	$(call step,8_route,{ $(call top_corners_cmd,flow/route.tcl) && $(call top_corners_cmd,flow/route_finish.tcl); })
+	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/route.tcl,$(call top_corners_cmd,))
+$(top)/8_route_kept.txt: $(top)/stamps/route
+	$(call step,8_route_calls,$(call top_corners_cmd,flow/route.tcl))
+$(top)/stamps/route_finish: $(top)/8_route_kept.txt FORCE
+	$(call stamp,$< $(top)/$$(cat $<).odb $(TOP_CORNERS_FLOW) flow/route_finish.tcl,$(call top_corners_cmd,))
+$(top)/8_route.odb: $(top)/stamps/route_finish
+	$(call step,8_route,$(call top_corners_cmd,flow/route_finish.tcl))
 
 $(top)/stamps/eco: $(top)/8_route.odb FORCE
 	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/eco.tcl,$(call top_corners_cmd,))

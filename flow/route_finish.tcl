@@ -5,6 +5,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "route: finishing $checkpoint"
 
+# the markers that the router's passes left are mended where the wires around them allow
+set markers [finish_route]
+puts "route: $markers markers left after mending"
+
 check_placement
 global_connect
 
