@@ -954,23 +954,27 @@ module dmem_tb;
     logic [10:0] lines [$];
     int capture;
     int tag = 40;
+    int queued_at [18];
     for (int i = 0; i < 6; i++) lines.push_back(line_of(bank, 240 + i));
     init_lines(lines);
     drain();
     for (int entry = 0; entry < 18; entry++) begin
       logic [10:0] target = lines[entry % 2];
-      int queued_at;
       issue_step(load_op(lines[2 + entry % 4], tag), store_op(target, entry % 2 ? 32'h00FF_F00F : ALL_BYTES, rand_line()),
-                 NO_OP, 1'b0, '0, '0, 1'b1, target, queued_at);
-      for (int c = 0; c < 15; c++) begin
+                 NO_OP, 1'b0, '0, '0, 1'b1, target, queued_at[entry]);
+      // The loads stop when the read ages. Loads after that would lose to it and replay, and a replay head
+      // would then take the bank from the next load beside a store.
+      for (int c = 0; c < 7; c++) begin
         tag = tag == 63 ? 40 : tag + 1;
-        if (c < 14) issue_packet(load_op(lines[2 + c % 4], tag), NO_OP, NO_OP, capture);
+        issue_packet(load_op(lines[2 + c % 4], tag), NO_OP, NO_OP, capture);
       end
-      if (u_check.load_latency(queued_at, 0) != 6)
-        failure($sformatf("bank %0d, queue entry %0d: the load beside the queued store did not win its bank", bank,
-                          entry));
+      tag = tag == 63 ? 40 : tag + 1;
     end
     drain();
+    for (int entry = 0; entry < 18; entry++)
+      if (u_check.load_latency(queued_at[entry], 0) != 6)
+        failure($sformatf("bank %0d, queue entry %0d: the load beside the queued store did not win its bank", bank,
+                          entry));
   endtask
 
   // ECC_INJECT settings

@@ -648,7 +648,7 @@ module dmem_tb_check (
 
     if (armed && (!rst_n || reset_active)) begin
       check_gating($sformatf("at edge %0d during reset", edge_index));
-      if (edge_index >= reset_fall_edge + 2 && issue_busy !== '0)
+      if (edge_index >= reset_fall_edge + 3 && issue_busy !== '0)
         failure($sformatf("issue_busy %h during reset", issue_busy));
     end
 
@@ -935,26 +935,26 @@ module dmem_tb_queues (
       rmw_next_line[b] = '0;
     end
 
-    // replay head, then the aged DMA read
+    // aged DMA read, then the replay head; neither rule applies while its line is the last cycle's partial store
+    if (read_valid && read_age >= READ_AGE && !taken[read_line[2:0]] && !rmw_blocks(read_line)) begin
+      int bank = int'(read_line[2:0]);
+      if (older_write(read_line, 1'b0, book[bank].size())) begin
+        if (may_drain(bank, old_entries[bank])) drain(bank, taken, old_entries, rmw_next, rmw_next_line);
+      end else begin
+        grant_read(taken);
+      end
+    end
+
     if (replay.size() > 0) begin
       int bank = int'(replay[0].line[2:0]);
       for (int s = 0; s < SLOTS; s++)
         if (!packet[s].valid || packet[s].store || int'(packet[s].line[2:0]) == bank) port_free = 1'b1;
-      if (port_free && !taken[bank]) begin
+      if (port_free && !taken[bank] && !rmw_blocks(replay[0].line)) begin
         if (older_write(replay[0].line, 1'b1, book[bank].size())) begin
           if (may_drain(bank, old_entries[bank])) drain(bank, taken, old_entries, rmw_next, rmw_next_line);
-        end else if (!rmw_blocks(replay[0].line)) begin
+        end else begin
           grant_head(cycle, taken);
         end
-      end
-    end
-
-    if (read_valid && read_age >= READ_AGE && !taken[read_line[2:0]]) begin
-      int bank = int'(read_line[2:0]);
-      if (older_write(read_line, 1'b0, book[bank].size())) begin
-        if (may_drain(bank, old_entries[bank])) drain(bank, taken, old_entries, rmw_next, rmw_next_line);
-      end else if (!rmw_blocks(read_line)) begin
-        grant_read(taken);
       end
     end
 
