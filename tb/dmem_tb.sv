@@ -806,6 +806,84 @@ module dmem_tb;
       failure($sformatf("%s: load of slot %0d should lose, returned after six edges", what, slot));
   endtask
 
+  // one tag under watch: its busy bit and its last return, sampled mid-cycle
+  int           watch_tag = -1;
+  bit           watch_busy = 1'b0;
+  int           watch_edge = -1;
+  int           watch_port = -1;
+  logic [255:0] watch_data = '0;
+  logic         watch_ecc = 1'b0;
+
+  always @(negedge clk) begin
+    if (watch_tag >= 0) begin
+      if (issue_busy[watch_tag] !== 1'b0) watch_busy = 1'b1;
+      for (int r = 0; r < 3; r++) begin
+        if (ret_valid[r] === 1'b1 && ret_tag[r] == 6'(watch_tag)) begin
+          watch_edge = u_check.edge_index;
+          watch_port = r;
+          watch_data = ret_data[r];
+          watch_ecc = ret_ecc[r];
+        end
+      end
+    end
+  end
+
+  function automatic void watch(input int tag);
+    watch_tag = tag;
+    watch_busy = 1'b0;
+    watch_edge = -1;
+    watch_port = -1;
+  endfunction
+
+  task automatic expect_watched(input string what, input int capture, input int slot);
+    if (watch_edge != capture + 6 || watch_port != slot || watch_busy)
+      failure($sformatf("%s: load of slot %0d with tag %0d captured at edge %0d returned at edge %0d on port %0d with its busy bit %s, expected edge %0d on port %0d and the busy bit never set",
+                        what, slot, watch_tag, capture, watch_edge, watch_port, watch_busy ? "set" : "clear",
+                        capture + 6, slot));
+    watch_tag = -1;
+  endtask
+
+  // Neither the aged DMA read nor the replay head takes or drains its bank while its line is the previous
+  // cycle's partial store, although an older write to the line is queued behind a queue head that may drain.
+  // The bank then goes to a slot load.
+  task automatic rules_after_partial();
+    logic [10:0] lines [$];
+    logic [10:0] far = line_of(5, 0);
+    int c0, c1, c2, read_at, capture;
+
+    for (int i = 0; i < 10; i++) lines.push_back(line_of(2, i));
+    lines.push_back(far);
+    init_lines(lines);
+    drain();
+
+    // the replay head's line is the partial store's
+    watch(3);
+    issue_packet(load_op(lines[3], 1), store_op(lines[0], 32'h0000_00F0, rand_line()),
+                 store_op(lines[1], 32'h0F00_0000, rand_line()), c0);
+    issue_packet(store_op(lines[0], ALL_BYTES, rand_line()), load_op(lines[0], 2), NO_OP, c1);
+    issue_packet(store_op(far, ALL_BYTES, rand_line()), load_op(lines[2], 3), NO_OP, c2);
+    drain();
+    if (c1 != c0 + 1 || c2 != c0 + 2)
+      failure($sformatf("replay head behind a partial store: packets accepted at edges %0d, %0d and %0d", c0, c1, c2));
+    expect_watched("replay head on the partial store's line", c2, 1);
+
+    // the aged DMA read's line is the partial store's: the read ages in the cycle after the last load and
+    // drains the partial store, and its older full store waits behind another line's store
+    watch(30);
+    issue_packet(load_op(lines[6], 20), store_op(lines[4], 32'h0000_FF00, rand_line()),
+                 store_op(lines[5], ALL_BYTES, rand_line()), c0);
+    issue_step(load_op(lines[7], 21), store_op(lines[4], ALL_BYTES, rand_line()), NO_OP, 1'b0, '0, '0, 1'b1,
+               lines[4], read_at);
+    for (int i = 0; i < 7; i++) issue_packet(load_op(lines[6 + i % 4], 22 + i), NO_OP, NO_OP, capture);
+    issue_packet(NO_OP, NO_OP, NO_OP, capture);
+    issue_packet(load_op(lines[8], 30), NO_OP, NO_OP, capture);
+    drain();
+    if (read_at != c0 + 1 || capture != read_at + 9)
+      failure($sformatf("aged DMA read behind a partial store: read accepted at edge %0d, the load at %0d", read_at,
+                        capture));
+    expect_watched("aged DMA read on the partial store's line", capture, 0);
+  endtask
+
   task automatic test_partial();
     logic [10:0] a0 = line_of(2, 10);
     logic [10:0] a1 = line_of(2, 11);
@@ -866,6 +944,9 @@ module dmem_tb;
     drain();
     check_counters();
 
+    rules_after_partial();
+    check_counters();
+
     // random traffic dominated by partial stores on few lines
     set_work_lines(2, 10);
     init_lines(work_lines);
@@ -921,6 +1002,10 @@ module dmem_tb;
 
     for (int bank = 0; bank < 8; bank++) read_behind_queue(bank);
 
+    reads_beside_load_stream(400, 1'b0);
+    reads_beside_load_stream(300, 1'b1);
+    check_counters();
+
     // with dma_rsp_ready low the response buffer takes four reads
     set_work_lines(3, 40);
     init_lines(work_lines);
@@ -945,6 +1030,89 @@ module dmem_tb;
     traffic(cfg, 8000);
     drain();
     check_counters();
+  endtask
+
+  // Slot 0 loads to bank 3 in every accepted packet, lines 1 to 3 in turn, while the DMA engine reads line 0 of
+  // each bank in turn and takes every response at once. No write is queued, so every read is granted by its
+  // twelfth cycle in the register and its response is shown six edges after the grant at the latest, for a
+  // read accepted at edge a by the cycle after edge a + 17. dma_rd_ready is then low for at most 12 cycles in a
+  // row. With replay_first, a packet with a second load to bank 3 leaves a replay head there at the start.
+  task automatic reads_beside_load_stream(input int packets, input bit replay_first);
+    localparam int RESPONSE_LIMIT = 17;
+    localparam int READY_LOW_LIMIT = 12;
+    logic [10:0] loads [3];
+    logic [10:0] lines [$];
+    int accepted [$];
+    int sent = 0;
+    int tag = 0;
+    int live_tag = 0;
+    int bank = 0;
+    int reads = 0;
+    int wait_max = 0;
+    int low_run = 0;
+    int low_max = 0;
+    int waited = 0;
+    int capture;
+    bit live = 1'b0;
+
+    for (int i = 0; i < 3; i++) loads[i] = line_of(3, 1 + i);
+    for (int b = 0; b < 8; b++) lines.push_back(line_of(b, 0));
+    for (int i = 0; i < 3; i++) lines.push_back(loads[i]);
+    init_lines(lines);
+    drain();
+    dma_rsp_ready = 1'b1;
+    if (replay_first) issue_packet(load_op(loads[0], 62), load_op(loads[1], 63), NO_OP, capture);
+
+    while (sent < packets || accepted.size() > 0 || dma_rd_valid) begin
+      // the last edge and the cycle after it
+      if (live && !pre_hold) begin
+        live = 1'b0;
+        sent++;
+      end
+      if (dma_rd_valid && pre_rd_ready) begin
+        accepted.push_back(u_check.edge_index);
+        dma_rd_valid = 1'b0;
+      end
+      if (dma_rsp_valid && accepted.size() > 0) begin
+        int accept_edge = accepted.pop_front();
+        reads++;
+        if (u_check.edge_index - accept_edge > wait_max) wait_max = u_check.edge_index - accept_edge;
+        if (u_check.edge_index > accept_edge + RESPONSE_LIMIT)
+          failure($sformatf("DMA read accepted at edge %0d beside a load stream to bank 3 shown after edge %0d, expected by edge %0d",
+                            accept_edge, u_check.edge_index, accept_edge + RESPONSE_LIMIT));
+      end
+      low_run = dma_rd_ready ? 0 : low_run + 1;
+      if (low_run > low_max) low_max = low_run;
+      if (low_run == READY_LOW_LIMIT + 1)
+        failure($sformatf("dma_rd_ready low for more than %0d cycles beside a load stream to bank 3, from edge %0d",
+                          READY_LOW_LIMIT, u_check.edge_index - READY_LOW_LIMIT));
+
+      // the next cycle; a held load whose tag has become busy takes another tag
+      if (sent < packets && (!live || issue_busy[live_tag])) begin
+        for (int i = 0; i < 64 && issue_busy[tag]; i++) tag = (tag + 1) % 64;
+        drive_slot(0, load_op(loads[sent % 3], tag));
+        live_tag = tag;
+        tag = (tag + 1) % 64;
+        live = 1'b1;
+      end else if (sent >= packets) begin
+        slot_valid = '0;
+      end
+      if (!dma_rd_valid && sent < packets) begin
+        dma_rd_valid = 1'b1;
+        dma_rd_addr = line_of(bank % 8, 0);
+        bank++;
+      end
+      next_cycle();
+      waited++;
+      if (waited > 4 * packets + 1000) begin
+        failure("load stream beside DMA reads did not end");
+        break;
+      end
+    end
+    idle_ports();
+    drain();
+    $display("load stream to bank 3, %0d packets, replay head at the start %0d: %0d DMA reads, longest wait %0d edges from acceptance to response, dma_rd_ready low for at most %0d cycles in a row",
+             packets, replay_first, reads, wait_max, low_max);
   endtask
 
   // A DMA read of a line with an older queued write, once at each entry of the bank's queue. Slot loads to the
