@@ -73,6 +73,9 @@ module dmem_tb;
   real   period_ns = 1.111;
   real   drive_ns = 0.278;
   real   watchdog_ns = 60000.0;
+  // resets that fall just before an edge
+  localparam real HCLK_NS = 3.333;
+  localparam real EDGE_MARGIN_NS = 0.003;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -270,6 +273,13 @@ module dmem_tb;
     .dma_rsp_ready (dma_rsp_ready)
   );
 
+  // white-box: failures of the bound checkers, and the release time of hresetn that they allow for
+  always @(posedge clk) begin
+    while (dmem_tb_white_box::failures.size() > 0) failure(dmem_tb_white_box::failures.pop_front());
+  end
+
+  always @(posedge hresetn) dmem_tb_white_box::hresetn_rise = $realtime;
+
   // clk from +period_ns, sampled just before each rising edge
   initial begin
     int period_ps;
@@ -327,6 +337,8 @@ module dmem_tb;
     $display("queue model: %0d cycles compared, %0d with issue_hold and %0d with dma_wr_ready low expected, %0d writes queued",
              u_check.u_queues.compared, u_check.u_queues.compared_high, u_check.u_queues.compared_full,
              u_check.u_queues.queued_writes);
+    $display("white-box reset check: %0d reset nets (%0d of the top), %0d edges; %0.1f us simulated",
+             dmem_tb_white_box::nets, dmem_tb_white_box::top_nets, dmem_tb_white_box::edges, $realtime / 1000.0);
     if (errors + u_ahb.errors + u_check.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -690,6 +702,7 @@ module dmem_tb;
     u_ahb.reset_release();
     cycles(4);
     release_core_reset();
+    dmem_tb_white_box::armed = 1'b1;
   endtask
 
   // rst_n rises half a period before edge E1, so the first transfer is accepted at E1 + 2
@@ -1736,13 +1749,77 @@ module dmem_tb;
     u_ahb.expect_read(REG_ECC_CORR, 32'h1, '1);
     u_ahb.expect_read(REG_ECC_LAST, last_of(1'b0, 1, marked), LAST_MASK);
 
-    reset_in_traffic(archive, 0.6, 1'b1);
-    reset_in_traffic(archive, 0.1, 1'b0);
-    reset_in_traffic(archive, 0.85, 1'b0);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.6, 1'b1);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.1, 1'b0);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.85, 1'b0);
+    reset_in_traffic(archive, 1'b1, HCLK_NS - EDGE_MARGIN_NS, 1'b0);
+    reset_behind_partial(1'b0);
+    reset_behind_partial(1'b1);
+    expect_reset_checkers();
   endtask
 
-  // rst_n falls at a fraction of the cycle after an edge, with traffic and queues busy
-  task automatic reset_in_traffic(input logic [10:0] archive [$], input real fall_fraction, input bit ahb_checks);
+  // The bound reset checkers must be in place: always in the eight banks, and in the top's seven modules
+  // wherever they keep their names, which a flat netlist of the top does not.
+  task automatic expect_reset_checkers();
+    int bank_nets = dmem_tb_white_box::nets - dmem_tb_white_box::top_nets;
+    if (bank_nets != 8 || !(dmem_tb_white_box::top_nets inside {0, 7}) || dmem_tb_white_box::edges == 0)
+      failure($sformatf("white-box: reset checkers on %0d bank and %0d top nets with %0d edges, expected 8 and 7 (or 0 in a flat top)",
+                        bank_nets, dmem_tb_white_box::top_nets, dmem_tb_white_box::edges));
+  endtask
+
+  // A partial store is the bank's edge-1 command, a slot store written at once or a queued store as it drains,
+  // and rst_n falls just before the next edge. Its line must then hold the old bytes or the store merged into
+  // them, with no uncorrectable word.
+  task automatic reset_behind_partial(input bit queued);
+    logic [10:0] line = line_of(0, 250);
+    logic [10:0] other = line_of(0, 251);
+    logic [255:0] old_data = rand_line();
+    logic [255:0] new_data = rand_line();
+    logic [31:0] be = 32'h0000_0001;
+    logic [255:0] merged = (old_data & ~u_check.byte_mask(be)) | (new_data & u_check.byte_mask(be));
+    int capture;
+    int command_edge;
+
+    dma_write(line, old_data);
+    dma_write(other, rand_line());
+    drain();
+    if (queued) begin
+      // the slot load takes the bank and the store drains in the next cycle
+      issue_packet(load_op(other, 1), store_op(line, be, new_data), NO_OP, capture);
+      command_edge = capture + 2;
+    end else begin
+      issue_packet(store_op(line, be, new_data), NO_OP, NO_OP, capture);
+      command_edge = capture + 1;
+    end
+    repeat (command_edge - capture) @(posedge clk);
+    #(period_ns - EDGE_MARGIN_NS);
+    // white-box: the command that the test aims at
+    if (dmem_tb_white_box::bank_partial[0] !== 1'b1 || dmem_tb_white_box::bank_line[0] !== line[10:3])
+      failure($sformatf("white-box: bank 0's command before edge %0d is not the partial store of line %0d",
+                        command_edge + 1, line[10:3]));
+    rst_n = 1'b0;
+    cycles(10);
+    release_core_reset();
+
+    watch(2);
+    issue_packet(load_op(line, 2), NO_OP, NO_OP, capture);
+    drain();
+    if (watch_edge < 0)
+      failure("load after a reset behind a partial store did not return");
+    else if ((watch_data !== old_data && watch_data !== merged) || watch_ecc !== 1'b0)
+      failure($sformatf("%s partial store cut by a reset just before the edge after its command: line reads %h with ecc %b, expected the old line %h or the merged line %h",
+                        queued ? "queued" : "slot", watch_data, watch_ecc, old_data, merged));
+    else if (watch_data === merged)
+      $display("%s partial store cut by a reset: the line holds the merged line", queued ? "queued" : "slot");
+    else
+      $display("%s partial store cut by a reset: the line holds the old line", queued ? "queued" : "slot");
+    watch_tag = -1;
+    check_counters();
+  endtask
+
+  // rst_n falls at a time after a clk or hclk edge, with traffic and queues busy
+  task automatic reset_in_traffic(input logic [10:0] archive [$], input bit hclk_aligned, input real fall_ns,
+                                  input bit ahb_checks);
     traffic_t cfg = mixed_traffic();
     logic [31:0] data;
     int resp;
@@ -1756,8 +1833,9 @@ module dmem_tb;
       background_access(1'b0, REG_ID, 32'h0);
       repeat (2) @(posedge hclk);
     end
-    @(posedge clk);
-    #(period_ns * fall_fraction);
+    if (hclk_aligned) @(posedge hclk);
+    else @(posedge clk);
+    #(fall_ns);
     rst_n = 1'b0;
     stop_traffic();
     if (ahb_checks) begin
@@ -1873,11 +1951,39 @@ module dmem_tb;
       failure($sformatf("first AHB read after the fabric reset: 0x%08h, response %0d", rdata[0], resps[0]));
     u_ahb.expect_write(REG_ECC_INJECT, 32'h0);
 
+    // hresetn falling mid-cycle, just before an hclk edge and just before a clk edge, with a read in flight
+    fabric_reset_at(1'b1, HCLK_NS / 2.0);
+    fabric_reset_at(1'b1, HCLK_NS - EDGE_MARGIN_NS);
+    fabric_reset_at(1'b0, period_ns - EDGE_MARGIN_NS);
+    expect_reset_checkers();
+
     // the core kept running and counting through the fabric resets
     cycles(1500);
     stop_traffic();
     drain();
     check_counters();
+  endtask
+
+  // hresetn falls at a time after a clk or hclk edge, with an AHB read in its data phase
+  task automatic fabric_reset_at(input bit hclk_aligned, input real fall_ns);
+    logic [31:0] wdata [16];
+    logic [31:0] rdata [16];
+    int resps [16];
+
+    for (int i = 0; i < 16; i++) wdata[i] = '0;
+    background_access(1'b0, REG_ID, 32'h0);
+    repeat (2) @(posedge hclk);
+    if (hclk_aligned) @(posedge hclk);
+    else @(posedge clk);
+    #(fall_ns);
+    u_ahb.reset_now();
+    wait_background();
+    repeat (3) @(posedge hclk);
+    u_ahb.reset_release();
+    u_ahb.burst(1'b0, REG_ID, 1, 3'd2, 3'd0, wdata, 1'b1, rdata, resps);
+    if (resps[0] != AHB_OKAY || rdata[0] != ID_VALUE)
+      failure($sformatf("first AHB read after hresetn fell %0.3f ns after a%s edge: 0x%08h, response %0d", fall_ns,
+                        hclk_aligned ? "n hclk" : " clk", rdata[0], resps[0]));
   endtask
 
   task automatic expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size);

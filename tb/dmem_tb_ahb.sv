@@ -93,6 +93,12 @@ module dmem_tb_ahb (
     bus_idle();
   endtask
 
+  // fabric reset asserted at the caller's time, which need not follow an hclk edge
+  task automatic reset_now();
+    hresetn = 1'b0;
+    bus_idle();
+  endtask
+
   task automatic reset_release();
     @(posedge hclk);
     #(DRIVE_NS);

@@ -1,5 +1,17 @@
 `timescale 1ns/1ps
 
+// White-box state, filled by the checkers bound into the design below
+package dmem_tb_white_box;
+  bit         armed = 1'b0;
+  int         nets = 0;
+  int         top_nets = 0;
+  int         edges = 0;
+  string      failures [$];
+  real        hresetn_rise = -1.0;
+  logic       bank_partial [8];
+  logic [7:0] bank_line [8];
+endpackage
+
 module dmem_tb_check (
   input logic              clk,
   input logic              rst_n,
@@ -1174,3 +1186,92 @@ module dmem_tb_queues (
   endfunction
 
 endmodule
+
+// White-box check on the design's reset nets, bound to each module with synchronous-reset logic. The reset
+// changes only on a rising edge of the module's own clock, so that all the flip-flops behind it take the reset
+// on one edge. The AHB slave's reset may also rise together with hresetn, whose release is synchronous to hclk.
+module dmem_tb_reset_on_edge #(
+  parameter string NET = "rst_n",
+  parameter bit    TOP = 1'b1,
+  parameter bit    WITH_HRESETN = 1'b0
+) (
+  input logic clk,
+  input logic rst_n
+);
+
+  real   edge_time = -1.0;
+  logic  last = 1'bx;
+  string owner;
+
+  initial begin
+    owner = $sformatf("%m");
+    for (int i = owner.len() - 1; i > 0; i--)
+      if (owner[i] == ".") begin
+        owner = owner.substr(0, i - 1);
+        break;
+      end
+    dmem_tb_white_box::nets++;
+    if (TOP) dmem_tb_white_box::top_nets++;
+  end
+
+  always @(posedge clk) edge_time = $realtime;
+
+  // judged 1 ps later, once the edge of the same time step has been recorded whatever the process order
+  task automatic judge(input bit rose, input real at);
+    #0.001;
+    if (at != edge_time && !(WITH_HRESETN && rose && at == dmem_tb_white_box::hresetn_rise))
+      dmem_tb_white_box::failures.push_back($sformatf("white-box: %s.%s %s at %0.3f ns, %0.3f ns after the last clock edge",
+                                                      owner, NET, rose ? "rose" : "fell", at, at - edge_time));
+  endtask
+
+  // judged from the end of the power-up reset, before which the state is unknown
+  always @(rst_n) begin
+    if (dmem_tb_white_box::armed && last !== rst_n) begin
+      dmem_tb_white_box::edges++;
+      fork
+        automatic bit rose = rst_n;
+        automatic real at = $realtime;
+        judge(rose, at);
+      join_none
+    end
+    last = rst_n;
+  end
+
+endmodule
+
+// white-box: the command at each bank's inputs, for the tests that aim at one
+module dmem_tb_bank_command (
+  input logic       cmd_valid,
+  input logic       cmd_write,
+  input logic       cmd_partial,
+  input logic [7:0] cmd_line
+);
+
+  int bank = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 6 < path.len(); i++)
+      if (path.substr(i, i + 5) == "u_bank" && path[i + 6] inside {["0":"7"]}) bank = path[i + 6] - "0";
+  end
+
+  always @(cmd_valid or cmd_write or cmd_partial or cmd_line) begin
+    if (bank >= 0) begin
+      dmem_tb_white_box::bank_partial[bank] = cmd_valid & cmd_write & cmd_partial;
+      dmem_tb_white_box::bank_line[bank] = cmd_line;
+    end
+  end
+
+endmodule
+
+bind dmem_bank dmem_tb_reset_on_edge #(.TOP(1'b0)) u_reset_on_edge (.clk(clk), .rst_n(rst_n));
+bind dmem_bank dmem_tb_bank_command u_command (.cmd_valid(cmd_valid), .cmd_write(cmd_write),
+                                               .cmd_partial(cmd_partial), .cmd_line(cmd_line));
+bind dmem_arbiter dmem_tb_reset_on_edge u_reset_on_edge (.clk(clk), .rst_n(rst_n));
+bind dmem_return dmem_tb_reset_on_edge u_reset_on_edge (.clk(clk), .rst_n(rst_n));
+bind dmem_bist dmem_tb_reset_on_edge u_reset_on_edge (.clk(clk), .rst_n(rst_n));
+bind dmem_regs dmem_tb_reset_on_edge u_reset_on_edge (.clk(clk), .rst_n(rst_n));
+bind dmem_regs dmem_tb_reset_on_edge #(.NET("fabric_rst_n")) u_fabric_reset_on_edge (.clk(clk), .rst_n(fabric_rst_n));
+bind dmem_ahb dmem_tb_reset_on_edge #(.NET("hresetn"), .WITH_HRESETN(1'b1)) u_reset_on_edge (.clk(hclk), .rst_n(hresetn));
+bind dmem_ahb dmem_tb_reset_on_edge #(.NET("core_rst_n")) u_core_reset_on_edge (.clk(hclk), .rst_n(core_rst_n));
