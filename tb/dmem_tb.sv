@@ -155,6 +155,7 @@ module dmem_tb;
   logic        ahb_hresp;
 
   logic [47:0] scan_out;
+  logic        test_mode = 1'b0;
 
   // outputs as they were at the last clk edge
   logic pre_hold = 1'b1;
@@ -223,7 +224,7 @@ module dmem_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (48'h0),
     .scan_out      (scan_out)
   );
@@ -1758,12 +1759,13 @@ module dmem_tb;
     expect_reset_checkers();
   endtask
 
-  // The bound reset checkers must be in place: always in the eight banks, and in the top's seven modules
-  // wherever they keep their names, which a flat netlist of the top does not.
+  // The bound reset checkers are in place in all eight banks and all seven of the top's modules, or in none of
+  // a group where the design has been flattened (the top's netlist, and the top's mutant runs).
   task automatic expect_reset_checkers();
     int bank_nets = dmem_tb_white_box::nets - dmem_tb_white_box::top_nets;
-    if (bank_nets != 8 || !(dmem_tb_white_box::top_nets inside {0, 7}) || dmem_tb_white_box::edges == 0)
-      failure($sformatf("white-box: reset checkers on %0d bank and %0d top nets with %0d edges, expected 8 and 7 (or 0 in a flat top)",
+    if (!(bank_nets inside {0, 8}) || !(dmem_tb_white_box::top_nets inside {0, 7}) ||
+        (dmem_tb_white_box::nets > 0 && dmem_tb_white_box::edges == 0))
+      failure($sformatf("white-box: reset checkers on %0d bank and %0d top nets with %0d edges, expected 8 and 7, or 0 where flattened",
                         bank_nets, dmem_tb_white_box::top_nets, dmem_tb_white_box::edges));
   endtask
 
@@ -1793,8 +1795,9 @@ module dmem_tb;
     end
     repeat (command_edge - capture) @(posedge clk);
     #(period_ns - EDGE_MARGIN_NS);
-    // white-box: the command that the test aims at
-    if (dmem_tb_white_box::bank_partial[0] !== 1'b1 || dmem_tb_white_box::bank_line[0] !== line[10:3])
+    // white-box: the command that the test aims at, where the banks keep their names
+    if (dmem_tb_white_box::nets > dmem_tb_white_box::top_nets &&
+        (dmem_tb_white_box::bank_partial[0] !== 1'b1 || dmem_tb_white_box::bank_line[0] !== line[10:3]))
       failure($sformatf("white-box: bank 0's command before edge %0d is not the partial store of line %0d",
                         command_edge + 1, line[10:3]));
     rst_n = 1'b0;
@@ -1951,11 +1954,21 @@ module dmem_tb;
       failure($sformatf("first AHB read after the fabric reset: 0x%08h, response %0d", rdata[0], resps[0]));
     u_ahb.expect_write(REG_ECC_INJECT, 32'h0);
 
-    // hresetn falling mid-cycle, just before an hclk edge and just before a clk edge, with a read in flight
-    fabric_reset_at(1'b1, HCLK_NS / 2.0);
-    fabric_reset_at(1'b1, HCLK_NS - EDGE_MARGIN_NS);
-    fabric_reset_at(1'b0, period_ns - EDGE_MARGIN_NS);
+    // hresetn falling mid-cycle in a data phase, just before the hclk edge that takes an address phase, and
+    // just before a clk edge in a data phase
+    fabric_reset_at(2, 1'b1, HCLK_NS / 2.0);
+    fabric_reset_at(0, 1'b1, HCLK_NS - EDGE_MARGIN_NS);
+    fabric_reset_at(2, 1'b0, period_ns - EDGE_MARGIN_NS);
     expect_reset_checkers();
+
+    // With test_mode high the slave takes hresetn straight from the pin, as scan test needs, and the resets
+    // then change off the clock edges by design, so the white-box check rests meanwhile.
+    dmem_tb_white_box::armed = 1'b0;
+    test_mode = 1'b1;
+    fabric_reset_at(2, 1'b1, HCLK_NS / 2.0);
+    repeat (4) @(posedge hclk);
+    test_mode = 1'b0;
+    dmem_tb_white_box::armed = 1'b1;
 
     // the core kept running and counting through the fabric resets
     cycles(1500);
@@ -1964,15 +1977,16 @@ module dmem_tb;
     check_counters();
   endtask
 
-  // hresetn falls at a time after a clk or hclk edge, with an AHB read in its data phase
-  task automatic fabric_reset_at(input bit hclk_aligned, input real fall_ns);
+  // hresetn falls at a time after a clk or hclk edge, that edge coming after the given number of hclk edges
+  // from the read's request; with none, the read's address phase is the one that the reset meets
+  task automatic fabric_reset_at(input int edges, input bit hclk_aligned, input real fall_ns);
     logic [31:0] wdata [16];
     logic [31:0] rdata [16];
     int resps [16];
 
     for (int i = 0; i < 16; i++) wdata[i] = '0;
     background_access(1'b0, REG_ID, 32'h0);
-    repeat (2) @(posedge hclk);
+    repeat (edges) @(posedge hclk);
     if (hclk_aligned) @(posedge hclk);
     else @(posedge clk);
     #(fall_ns);
@@ -2284,6 +2298,32 @@ module dmem_tb;
              range_text(dma_writes), expect_dma, wq_depth, burst_lines.size());
   endtask
 
+  // Three slot stores and a DMA write queued to one bank in one cycle, behind a store queued in the cycle
+  // before, whose drain leaves the bank to no one else. Each round appends five entries to a queue of nine, so
+  // nine rounds start the four appends at every queue position. The lines are read back in every round.
+  task automatic four_appends(input int bank);
+    logic [10:0] lines [6];
+    int first, second, capture;
+    int tag = 0;
+
+    for (int i = 0; i < 6; i++) lines[i] = line_of(bank, 180 + i);
+    init_lines('{lines[0]});
+    drain();
+    for (int round = 0; round < 9; round++) begin
+      issue_packet(load_op(lines[0], tag), store_op(lines[1], ALL_BYTES, rand_line()), NO_OP, first);
+      issue_step(store_op(lines[2], ALL_BYTES, rand_line()), store_op(lines[3], ALL_BYTES, rand_line()),
+                 store_op(lines[4], ALL_BYTES, rand_line()), 1'b1, lines[5], rand_line(), 1'b0, '0, second);
+      if (second != first + 1)
+        failure($sformatf("four appends to bank %0d: packets accepted at edges %0d and %0d", bank, first, second));
+      cycles(8);
+      issue_packet(load_op(lines[1], tag + 1), load_op(lines[2], tag + 2), load_op(lines[3], tag + 3), capture);
+      issue_packet(load_op(lines[4], tag + 4), load_op(lines[5], tag + 5), NO_OP, capture);
+      cycles(8);
+      tag = (tag + 6) % 60;
+    end
+    drain();
+  endtask
+
   // directed cases from the reference model, in one run
   localparam int CASE_STEPS = 16384;
   logic [511:0] case_stim [CASE_STEPS];
@@ -2443,6 +2483,8 @@ module dmem_tb;
       clear_counters();
       u_check.clear_counts();
       test_store_burst();
+      for (int bank = 0; bank < 8; bank++) four_appends(bank);
+      check_counters();
       finish_bench();
     end
   end
