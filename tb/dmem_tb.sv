@@ -73,6 +73,9 @@ module dmem_tb;
   real   period_ns = 1.111;
   real   drive_ns = 0.278;
   real   watchdog_ns = 60000.0;
+  // resets that fall just before an edge
+  localparam real HCLK_NS = 3.333;
+  localparam real EDGE_MARGIN_NS = 0.003;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -152,6 +155,7 @@ module dmem_tb;
   logic        ahb_hresp;
 
   logic [47:0] scan_out;
+  logic        test_mode = 1'b0;
 
   // outputs as they were at the last clk edge
   logic pre_hold = 1'b1;
@@ -220,7 +224,7 @@ module dmem_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (48'h0),
     .scan_out      (scan_out)
   );
@@ -269,6 +273,13 @@ module dmem_tb;
     .dma_rsp_ecc   (dma_rsp_ecc),
     .dma_rsp_ready (dma_rsp_ready)
   );
+
+  // white-box: failures of the bound checkers, and the release time of hresetn that they allow for
+  always @(posedge clk) begin
+    while (dmem_tb_white_box::failures.size() > 0) failure(dmem_tb_white_box::failures.pop_front());
+  end
+
+  always @(posedge hresetn) dmem_tb_white_box::hresetn_rise = $realtime;
 
   // clk from +period_ns, sampled just before each rising edge
   initial begin
@@ -327,6 +338,8 @@ module dmem_tb;
     $display("queue model: %0d cycles compared, %0d with issue_hold and %0d with dma_wr_ready low expected, %0d writes queued",
              u_check.u_queues.compared, u_check.u_queues.compared_high, u_check.u_queues.compared_full,
              u_check.u_queues.queued_writes);
+    $display("white-box reset check: %0d reset nets (%0d of the top), %0d edges; %0.1f us simulated",
+             dmem_tb_white_box::nets, dmem_tb_white_box::top_nets, dmem_tb_white_box::edges, $realtime / 1000.0);
     if (errors + u_ahb.errors + u_check.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -690,6 +703,7 @@ module dmem_tb;
     u_ahb.reset_release();
     cycles(4);
     release_core_reset();
+    dmem_tb_white_box::armed = 1'b1;
   endtask
 
   // rst_n rises half a period before edge E1, so the first transfer is accepted at E1 + 2
@@ -806,6 +820,84 @@ module dmem_tb;
       failure($sformatf("%s: load of slot %0d should lose, returned after six edges", what, slot));
   endtask
 
+  // one tag under watch: its busy bit and its last return, sampled mid-cycle
+  int           watch_tag = -1;
+  bit           watch_busy = 1'b0;
+  int           watch_edge = -1;
+  int           watch_port = -1;
+  logic [255:0] watch_data = '0;
+  logic         watch_ecc = 1'b0;
+
+  always @(negedge clk) begin
+    if (watch_tag >= 0) begin
+      if (issue_busy[watch_tag] !== 1'b0) watch_busy = 1'b1;
+      for (int r = 0; r < 3; r++) begin
+        if (ret_valid[r] === 1'b1 && ret_tag[r] == 6'(watch_tag)) begin
+          watch_edge = u_check.edge_index;
+          watch_port = r;
+          watch_data = ret_data[r];
+          watch_ecc = ret_ecc[r];
+        end
+      end
+    end
+  end
+
+  function automatic void watch(input int tag);
+    watch_tag = tag;
+    watch_busy = 1'b0;
+    watch_edge = -1;
+    watch_port = -1;
+  endfunction
+
+  task automatic expect_watched(input string what, input int capture, input int slot);
+    if (watch_edge != capture + 6 || watch_port != slot || watch_busy)
+      failure($sformatf("%s: load of slot %0d with tag %0d captured at edge %0d returned at edge %0d on port %0d with its busy bit %s, expected edge %0d on port %0d and the busy bit never set",
+                        what, slot, watch_tag, capture, watch_edge, watch_port, watch_busy ? "set" : "clear",
+                        capture + 6, slot));
+    watch_tag = -1;
+  endtask
+
+  // Neither the aged DMA read nor the replay head takes or drains its bank while its line is the previous
+  // cycle's partial store, although an older write to the line is queued behind a queue head that may drain.
+  // The bank then goes to a slot load.
+  task automatic rules_after_partial();
+    logic [10:0] lines [$];
+    logic [10:0] far = line_of(5, 0);
+    int c0, c1, c2, read_at, capture;
+
+    for (int i = 0; i < 10; i++) lines.push_back(line_of(2, i));
+    lines.push_back(far);
+    init_lines(lines);
+    drain();
+
+    // the replay head's line is the partial store's
+    watch(3);
+    issue_packet(load_op(lines[3], 1), store_op(lines[0], 32'h0000_00F0, rand_line()),
+                 store_op(lines[1], 32'h0F00_0000, rand_line()), c0);
+    issue_packet(store_op(lines[0], ALL_BYTES, rand_line()), load_op(lines[0], 2), NO_OP, c1);
+    issue_packet(store_op(far, ALL_BYTES, rand_line()), load_op(lines[2], 3), NO_OP, c2);
+    drain();
+    if (c1 != c0 + 1 || c2 != c0 + 2)
+      failure($sformatf("replay head behind a partial store: packets accepted at edges %0d, %0d and %0d", c0, c1, c2));
+    expect_watched("replay head on the partial store's line", c2, 1);
+
+    // the aged DMA read's line is the partial store's: the read ages in the cycle after the last load and
+    // drains the partial store, and its older full store waits behind another line's store
+    watch(30);
+    issue_packet(load_op(lines[6], 20), store_op(lines[4], 32'h0000_FF00, rand_line()),
+                 store_op(lines[5], ALL_BYTES, rand_line()), c0);
+    issue_step(load_op(lines[7], 21), store_op(lines[4], ALL_BYTES, rand_line()), NO_OP, 1'b0, '0, '0, 1'b1,
+               lines[4], read_at);
+    for (int i = 0; i < 7; i++) issue_packet(load_op(lines[6 + i % 4], 22 + i), NO_OP, NO_OP, capture);
+    issue_packet(NO_OP, NO_OP, NO_OP, capture);
+    issue_packet(load_op(lines[8], 30), NO_OP, NO_OP, capture);
+    drain();
+    if (read_at != c0 + 1 || capture != read_at + 9)
+      failure($sformatf("aged DMA read behind a partial store: read accepted at edge %0d, the load at %0d", read_at,
+                        capture));
+    expect_watched("aged DMA read on the partial store's line", capture, 0);
+  endtask
+
   task automatic test_partial();
     logic [10:0] a0 = line_of(2, 10);
     logic [10:0] a1 = line_of(2, 11);
@@ -866,6 +958,9 @@ module dmem_tb;
     drain();
     check_counters();
 
+    rules_after_partial();
+    check_counters();
+
     // random traffic dominated by partial stores on few lines
     set_work_lines(2, 10);
     init_lines(work_lines);
@@ -921,6 +1016,10 @@ module dmem_tb;
 
     for (int bank = 0; bank < 8; bank++) read_behind_queue(bank);
 
+    reads_beside_load_stream(400, 1'b0);
+    reads_beside_load_stream(300, 1'b1);
+    check_counters();
+
     // with dma_rsp_ready low the response buffer takes four reads
     set_work_lines(3, 40);
     init_lines(work_lines);
@@ -947,6 +1046,89 @@ module dmem_tb;
     check_counters();
   endtask
 
+  // Slot 0 loads to bank 3 in every accepted packet, lines 1 to 3 in turn, while the DMA engine reads line 0 of
+  // each bank in turn and takes every response at once. No write is queued, so every read is granted by its
+  // twelfth cycle in the register and its response is shown six edges after the grant at the latest, for a
+  // read accepted at edge a by the cycle after edge a + 17. dma_rd_ready is then low for at most 12 cycles in a
+  // row. With replay_first, a packet with a second load to bank 3 leaves a replay head there at the start.
+  task automatic reads_beside_load_stream(input int packets, input bit replay_first);
+    localparam int RESPONSE_LIMIT = 17;
+    localparam int READY_LOW_LIMIT = 12;
+    logic [10:0] loads [3];
+    logic [10:0] lines [$];
+    int accepted [$];
+    int sent = 0;
+    int tag = 0;
+    int live_tag = 0;
+    int bank = 0;
+    int reads = 0;
+    int wait_max = 0;
+    int low_run = 0;
+    int low_max = 0;
+    int waited = 0;
+    int capture;
+    bit live = 1'b0;
+
+    for (int i = 0; i < 3; i++) loads[i] = line_of(3, 1 + i);
+    for (int b = 0; b < 8; b++) lines.push_back(line_of(b, 0));
+    for (int i = 0; i < 3; i++) lines.push_back(loads[i]);
+    init_lines(lines);
+    drain();
+    dma_rsp_ready = 1'b1;
+    if (replay_first) issue_packet(load_op(loads[0], 62), load_op(loads[1], 63), NO_OP, capture);
+
+    while (sent < packets || accepted.size() > 0 || dma_rd_valid) begin
+      // the last edge and the cycle after it
+      if (live && !pre_hold) begin
+        live = 1'b0;
+        sent++;
+      end
+      if (dma_rd_valid && pre_rd_ready) begin
+        accepted.push_back(u_check.edge_index);
+        dma_rd_valid = 1'b0;
+      end
+      if (dma_rsp_valid && accepted.size() > 0) begin
+        int accept_edge = accepted.pop_front();
+        reads++;
+        if (u_check.edge_index - accept_edge > wait_max) wait_max = u_check.edge_index - accept_edge;
+        if (u_check.edge_index > accept_edge + RESPONSE_LIMIT)
+          failure($sformatf("DMA read accepted at edge %0d beside a load stream to bank 3 shown after edge %0d, expected by edge %0d",
+                            accept_edge, u_check.edge_index, accept_edge + RESPONSE_LIMIT));
+      end
+      low_run = dma_rd_ready ? 0 : low_run + 1;
+      if (low_run > low_max) low_max = low_run;
+      if (low_run == READY_LOW_LIMIT + 1)
+        failure($sformatf("dma_rd_ready low for more than %0d cycles beside a load stream to bank 3, from edge %0d",
+                          READY_LOW_LIMIT, u_check.edge_index - READY_LOW_LIMIT));
+
+      // the next cycle; a held load whose tag has become busy takes another tag
+      if (sent < packets && (!live || issue_busy[live_tag])) begin
+        for (int i = 0; i < 64 && issue_busy[tag]; i++) tag = (tag + 1) % 64;
+        drive_slot(0, load_op(loads[sent % 3], tag));
+        live_tag = tag;
+        tag = (tag + 1) % 64;
+        live = 1'b1;
+      end else if (sent >= packets) begin
+        slot_valid = '0;
+      end
+      if (!dma_rd_valid && sent < packets) begin
+        dma_rd_valid = 1'b1;
+        dma_rd_addr = line_of(bank % 8, 0);
+        bank++;
+      end
+      next_cycle();
+      waited++;
+      if (waited > 4 * packets + 1000) begin
+        failure("load stream beside DMA reads did not end");
+        break;
+      end
+    end
+    idle_ports();
+    drain();
+    $display("load stream to bank 3, %0d packets, replay head at the start %0d: %0d DMA reads, longest wait %0d edges from acceptance to response, dma_rd_ready low for at most %0d cycles in a row",
+             packets, replay_first, reads, wait_max, low_max);
+  endtask
+
   // A DMA read of a line with an older queued write, once at each entry of the bank's queue. Slot loads to the
   // bank keep the queue from draining until the read has waited 8 cycles, then the write drains ahead of the
   // read. Full and partial stores alternate, so that every entry also holds a partial store once.
@@ -954,23 +1136,27 @@ module dmem_tb;
     logic [10:0] lines [$];
     int capture;
     int tag = 40;
+    int queued_at [18];
     for (int i = 0; i < 6; i++) lines.push_back(line_of(bank, 240 + i));
     init_lines(lines);
     drain();
     for (int entry = 0; entry < 18; entry++) begin
       logic [10:0] target = lines[entry % 2];
-      int queued_at;
       issue_step(load_op(lines[2 + entry % 4], tag), store_op(target, entry % 2 ? 32'h00FF_F00F : ALL_BYTES, rand_line()),
-                 NO_OP, 1'b0, '0, '0, 1'b1, target, queued_at);
-      for (int c = 0; c < 15; c++) begin
+                 NO_OP, 1'b0, '0, '0, 1'b1, target, queued_at[entry]);
+      // The loads stop when the read ages. Loads after that would lose to it and replay, and a replay head
+      // would then take the bank from the next load beside a store.
+      for (int c = 0; c < 7; c++) begin
         tag = tag == 63 ? 40 : tag + 1;
-        if (c < 14) issue_packet(load_op(lines[2 + c % 4], tag), NO_OP, NO_OP, capture);
+        issue_packet(load_op(lines[2 + c % 4], tag), NO_OP, NO_OP, capture);
       end
-      if (u_check.load_latency(queued_at, 0) != 6)
-        failure($sformatf("bank %0d, queue entry %0d: the load beside the queued store did not win its bank", bank,
-                          entry));
+      tag = tag == 63 ? 40 : tag + 1;
     end
     drain();
+    for (int entry = 0; entry < 18; entry++)
+      if (u_check.load_latency(queued_at[entry], 0) != 6)
+        failure($sformatf("bank %0d, queue entry %0d: the load beside the queued store did not win its bank", bank,
+                          entry));
   endtask
 
   // ECC_INJECT settings
@@ -1564,13 +1750,79 @@ module dmem_tb;
     u_ahb.expect_read(REG_ECC_CORR, 32'h1, '1);
     u_ahb.expect_read(REG_ECC_LAST, last_of(1'b0, 1, marked), LAST_MASK);
 
-    reset_in_traffic(archive, 0.6, 1'b1);
-    reset_in_traffic(archive, 0.1, 1'b0);
-    reset_in_traffic(archive, 0.85, 1'b0);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.6, 1'b1);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.1, 1'b0);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.85, 1'b0);
+    reset_in_traffic(archive, 1'b1, HCLK_NS - EDGE_MARGIN_NS, 1'b0);
+    reset_behind_partial(1'b0);
+    reset_behind_partial(1'b1);
+    expect_reset_checkers();
   endtask
 
-  // rst_n falls at a fraction of the cycle after an edge, with traffic and queues busy
-  task automatic reset_in_traffic(input logic [10:0] archive [$], input real fall_fraction, input bit ahb_checks);
+  // The bound reset checkers are in place in all eight banks and all seven of the top's modules, or in none of
+  // a group where the design has been flattened (the top's netlist, and the top's mutant runs).
+  task automatic expect_reset_checkers();
+    int bank_nets = dmem_tb_white_box::nets - dmem_tb_white_box::top_nets;
+    if (!(bank_nets inside {0, 8}) || !(dmem_tb_white_box::top_nets inside {0, 7}) ||
+        (dmem_tb_white_box::nets > 0 && dmem_tb_white_box::edges == 0))
+      failure($sformatf("white-box: reset checkers on %0d bank and %0d top nets with %0d edges, expected 8 and 7, or 0 where flattened",
+                        bank_nets, dmem_tb_white_box::top_nets, dmem_tb_white_box::edges));
+  endtask
+
+  // A partial store is the bank's edge-1 command, a slot store written at once or a queued store as it drains,
+  // and rst_n falls just before the next edge. Its line must then hold the old bytes or the store merged into
+  // them, with no uncorrectable word.
+  task automatic reset_behind_partial(input bit queued);
+    logic [10:0] line = line_of(0, 250);
+    logic [10:0] other = line_of(0, 251);
+    logic [255:0] old_data = rand_line();
+    logic [255:0] new_data = rand_line();
+    logic [31:0] be = 32'h0000_0001;
+    logic [255:0] merged = (old_data & ~u_check.byte_mask(be)) | (new_data & u_check.byte_mask(be));
+    int capture;
+    int command_edge;
+
+    dma_write(line, old_data);
+    dma_write(other, rand_line());
+    drain();
+    if (queued) begin
+      // the slot load takes the bank and the store drains in the next cycle
+      issue_packet(load_op(other, 1), store_op(line, be, new_data), NO_OP, capture);
+      command_edge = capture + 2;
+    end else begin
+      issue_packet(store_op(line, be, new_data), NO_OP, NO_OP, capture);
+      command_edge = capture + 1;
+    end
+    repeat (command_edge - capture) @(posedge clk);
+    #(period_ns - EDGE_MARGIN_NS);
+    // white-box: the command that the test aims at, where the banks keep their names
+    if (dmem_tb_white_box::nets > dmem_tb_white_box::top_nets &&
+        (dmem_tb_white_box::bank_partial[0] !== 1'b1 || dmem_tb_white_box::bank_line[0] !== line[10:3]))
+      failure($sformatf("white-box: bank 0's command before edge %0d is not the partial store of line %0d",
+                        command_edge + 1, line[10:3]));
+    rst_n = 1'b0;
+    cycles(10);
+    release_core_reset();
+
+    watch(2);
+    issue_packet(load_op(line, 2), NO_OP, NO_OP, capture);
+    drain();
+    if (watch_edge < 0)
+      failure("load after a reset behind a partial store did not return");
+    else if ((watch_data !== old_data && watch_data !== merged) || watch_ecc !== 1'b0)
+      failure($sformatf("%s partial store cut by a reset just before the edge after its command: line reads %h with ecc %b, expected the old line %h or the merged line %h",
+                        queued ? "queued" : "slot", watch_data, watch_ecc, old_data, merged));
+    else if (watch_data === merged)
+      $display("%s partial store cut by a reset: the line holds the merged line", queued ? "queued" : "slot");
+    else
+      $display("%s partial store cut by a reset: the line holds the old line", queued ? "queued" : "slot");
+    watch_tag = -1;
+    check_counters();
+  endtask
+
+  // rst_n falls at a time after a clk or hclk edge, with traffic and queues busy
+  task automatic reset_in_traffic(input logic [10:0] archive [$], input bit hclk_aligned, input real fall_ns,
+                                  input bit ahb_checks);
     traffic_t cfg = mixed_traffic();
     logic [31:0] data;
     int resp;
@@ -1584,8 +1836,9 @@ module dmem_tb;
       background_access(1'b0, REG_ID, 32'h0);
       repeat (2) @(posedge hclk);
     end
-    @(posedge clk);
-    #(period_ns * fall_fraction);
+    if (hclk_aligned) @(posedge hclk);
+    else @(posedge clk);
+    #(fall_ns);
     rst_n = 1'b0;
     stop_traffic();
     if (ahb_checks) begin
@@ -1701,11 +1954,50 @@ module dmem_tb;
       failure($sformatf("first AHB read after the fabric reset: 0x%08h, response %0d", rdata[0], resps[0]));
     u_ahb.expect_write(REG_ECC_INJECT, 32'h0);
 
+    // hresetn falling mid-cycle in a data phase, just before the hclk edge that takes an address phase, and
+    // just before a clk edge in a data phase
+    fabric_reset_at(2, 1'b1, HCLK_NS / 2.0);
+    fabric_reset_at(0, 1'b1, HCLK_NS - EDGE_MARGIN_NS);
+    fabric_reset_at(2, 1'b0, period_ns - EDGE_MARGIN_NS);
+    expect_reset_checkers();
+
+    // With test_mode high the slave takes hresetn straight from the pin, as scan test needs, and the resets
+    // then change off the clock edges by design, so the white-box check rests meanwhile.
+    dmem_tb_white_box::armed = 1'b0;
+    test_mode = 1'b1;
+    fabric_reset_at(2, 1'b1, HCLK_NS / 2.0);
+    repeat (4) @(posedge hclk);
+    test_mode = 1'b0;
+    dmem_tb_white_box::armed = 1'b1;
+
     // the core kept running and counting through the fabric resets
     cycles(1500);
     stop_traffic();
     drain();
     check_counters();
+  endtask
+
+  // hresetn falls at a time after a clk or hclk edge, that edge coming after the given number of hclk edges
+  // from the read's request; with none, the read's address phase is the one that the reset meets
+  task automatic fabric_reset_at(input int edges, input bit hclk_aligned, input real fall_ns);
+    logic [31:0] wdata [16];
+    logic [31:0] rdata [16];
+    int resps [16];
+
+    for (int i = 0; i < 16; i++) wdata[i] = '0;
+    background_access(1'b0, REG_ID, 32'h0);
+    repeat (edges) @(posedge hclk);
+    if (hclk_aligned) @(posedge hclk);
+    else @(posedge clk);
+    #(fall_ns);
+    u_ahb.reset_now();
+    wait_background();
+    repeat (3) @(posedge hclk);
+    u_ahb.reset_release();
+    u_ahb.burst(1'b0, REG_ID, 1, 3'd2, 3'd0, wdata, 1'b1, rdata, resps);
+    if (resps[0] != AHB_OKAY || rdata[0] != ID_VALUE)
+      failure($sformatf("first AHB read after hresetn fell %0.3f ns after a%s edge: 0x%08h, response %0d", fall_ns,
+                        hclk_aligned ? "n hclk" : " clk", rdata[0], resps[0]));
   endtask
 
   task automatic expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size);
@@ -2006,6 +2298,32 @@ module dmem_tb;
              range_text(dma_writes), expect_dma, wq_depth, burst_lines.size());
   endtask
 
+  // Three slot stores and a DMA write queued to one bank in one cycle, behind a store queued in the cycle
+  // before, whose drain leaves the bank to no one else. Each round appends five entries to a queue of nine, so
+  // nine rounds start the four appends at every queue position. The lines are read back in every round.
+  task automatic four_appends(input int bank);
+    logic [10:0] lines [6];
+    int first, second, capture;
+    int tag = 0;
+
+    for (int i = 0; i < 6; i++) lines[i] = line_of(bank, 180 + i);
+    init_lines('{lines[0]});
+    drain();
+    for (int round = 0; round < 9; round++) begin
+      issue_packet(load_op(lines[0], tag), store_op(lines[1], ALL_BYTES, rand_line()), NO_OP, first);
+      issue_step(store_op(lines[2], ALL_BYTES, rand_line()), store_op(lines[3], ALL_BYTES, rand_line()),
+                 store_op(lines[4], ALL_BYTES, rand_line()), 1'b1, lines[5], rand_line(), 1'b0, '0, second);
+      if (second != first + 1)
+        failure($sformatf("four appends to bank %0d: packets accepted at edges %0d and %0d", bank, first, second));
+      cycles(8);
+      issue_packet(load_op(lines[1], tag + 1), load_op(lines[2], tag + 2), load_op(lines[3], tag + 3), capture);
+      issue_packet(load_op(lines[4], tag + 4), load_op(lines[5], tag + 5), NO_OP, capture);
+      cycles(8);
+      tag = (tag + 6) % 60;
+    end
+    drain();
+  endtask
+
   // directed cases from the reference model, in one run
   localparam int CASE_STEPS = 16384;
   logic [511:0] case_stim [CASE_STEPS];
@@ -2165,6 +2483,8 @@ module dmem_tb;
       clear_counters();
       u_check.clear_counts();
       test_store_burst();
+      for (int bank = 0; bank < 8; bank++) four_appends(bank);
+      check_counters();
       finish_bench();
     end
   end
