@@ -12,7 +12,10 @@ column) had the same kind of review, given the requirements, the plan and a
 note of the change with the figures of its trial (C1 to C5). The placement
 of the return chains and store buses by bit slice, with the return data pins
 in two bands, was reviewed the same way, given the requirements, the
-floorplan section and the integration note (P1 to P6). The table gives each failing case, its
+floorplan section and the integration note (P1 to P6). Three defects found in the
+RTL after the layout (D1 to D3) changed the arbitration order and the
+resets, and that change had the same review, given the requirements and
+the specification (N1 to N5). The table gives each failing case, its
 severity, the fix that the specification now holds (or the reason for none),
 and the test or run that covers it. Test names are runs of the top-level
 testbench (``+test=NAME``) or directed cases in ``tests/cases``.
@@ -358,3 +361,95 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
      - minor
      - A table gives each band's bytes and pin count, and the layers.
      - pins of the floorplan stage (run 23)
+   * - D1
+     - Bank 2: slot 0 load line 3 wins, partial stores to lines 0 and 1 are
+       queued; next packet, a full store to line 0 is queued and a load of
+       line 0 (tag 2) loses and becomes the replay head while the queue head
+       drains by rule 5; next packet, a load of line 2 (tag 3). The head's
+       line is the previous cycle's partial store, so rule 2 does not apply,
+       but its older-write condition still drained the queue head, and tag 3
+       lost and replayed. The same held for an aged DMA read under rule 3.
+     - serious
+     - The older-write condition of the replay head's and the aged read's
+       rules counts only when the rule applies: in a cycle in which the
+       request's line is the previous cycle's partial store, neither a grant
+       nor a drain is made on its behalf.
+     - ``partial`` run (the case above and its aged-read form); pipeline model
+       ``pipeline_rmw`` and its literal reading ``fault_blocked_drain``
+   * - D2
+     - Slot 0 loads to bank 3 every cycle, DMA reads of line 0 of each bank
+       in turn. Once a load to bank 3 replays, the replay head (rule 2) takes
+       bank 3 in every cycle, since a slot load to its bank counts as a free
+       port, and the aged read (rule 3) waits as long as the stream lasts:
+       373 cycles with ``dma_rd_ready`` low.
+     - serious
+     - The aged DMA read ranks ahead of the replay head. A read ages at most
+       once in nine cycles, so the head loses little. A read with no older
+       write to its line queued is granted at the latest between edges a+11
+       and a+12, as the interface specification states.
+     - ``dma`` run (the stream, with and without a replay head at the start,
+       each read's response by edge a+17); pipeline model ``pipeline_stream``
+       and its literal reading ``fault_head_first``
+   * - D3
+     - A partial store is a bank's edge-1 command and ``rst_n`` falls just
+       before the next edge. The synchronizer's output, cleared at once, was
+       the logic's synchronous reset, so the edge could clear ``s2_partial``
+       and keep ``s2_write``: the SRAMs then wrote the store bus over all 32
+       bytes of the line with fresh check bits, which read back clean.
+     - serious
+     - Each reset synchronizer gives the logic its reset from a plain second
+       stage, so every flip-flop takes the reset on one edge; only the port
+       gating follows ``rst_n`` at once. The AHB slave takes ``hresetn``'s
+       assertion on an ``hclk`` edge. The sign-off's crossing entry that
+       waived every endpoint of ``rst_n`` is gone.
+     - white-box reset-edge check and the partial stores cut by a reset in the
+       ``core_reset`` and ``fabric_reset`` runs; the sign-off's crossing check
+       (run 29)
+   * - N1
+     - Read as the synchronizer's output or a flip-flop sampling it, the new
+       logic reset missed a reset pulse that ended just before an edge: the
+       ports were gated for a cycle, no register was reset, and busy bits of
+       dropped returns stayed.
+     - serious
+     - The logic's flip-flop is the synchronizer's second stage and samples
+       the first, which the clear empties at once, so every fall of
+       ``rst_n`` gives one reset edge. The design specification states it.
+     - ``core_reset`` run (a reset 3 ps before an edge); the short pulse itself
+       is not simulated
+   * - N2
+     - A slot load lost its bank to a queue head drained ahead of an aged read
+       or the replay head, a case that the interface specification's list of
+       reasons for a loss, and its replay head row, did not give.
+     - minor
+     - Both now give the drain, and the replay head row the partial-store
+       blocks.
+     - the bench's queue model, which predicts every load's launch edge
+   * - N3
+     - ``hresetn`` low across exactly two ``hclk`` edges, falling just before
+       the first: the slave's flip-flop misses the first edge and the release
+       follows the second, so the slave is never reset and can wait for an
+       acknowledge that the reset core side never gives.
+     - serious
+     - ``hresetn`` must be low across three rising ``hclk`` edges (interface
+       specification and integration notes); the slave enters reset at the
+       second or third.
+     - ``fabric_reset`` run (resets over four edges, falling 3 ps before an
+       edge); shorter pulses are outside the specification and not run
+   * - N4
+     - The interface's DMA section said that a read waits before its ninth
+       cycle only while its bank is taken, and that a drain ahead of it waits
+       only for an older load to its own line. A partial store's line and bank
+       blocks also hold it, and the queue ahead of an older write drains in
+       order, so it can wait for an older replay of another line.
+     - minor
+     - The DMA section states both.
+     - ``dma`` run; pipeline model bound
+   * - N5
+     - ``hresetn`` falling again within the ``hclk`` cycle after its release
+       reaches the AHB slave at once, not on an edge.
+     - minor
+     - None needed: every slave register was reset at the edge before, and
+       its request to the core cannot rise within that cycle. The design
+       specification states it. The core's reset has no such cycle, since its
+       second stage is a flip-flop.
+     - by reasoning only, not simulated
