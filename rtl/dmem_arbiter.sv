@@ -577,13 +577,15 @@ module dmem_arbiter
       end
     end
 
+    // The checks begin at the second edge with rst_n high: rst_n comes from a synchronizer
+    // stage without a clear, which holds no value before the first edge after power-up.
     // checks
     assert property (@(posedge clk) disable iff (!rst_n)
-                     $onehot0({grant_replay[bank], grant_read[bank], grant_slot[bank], grant_queue[bank],
+                     $past(rst_n) |-> $onehot0({grant_replay[bank], grant_read[bank], grant_slot[bank], grant_queue[bank],
                                grant_write[bank]}))
       else $error("bank %0d granted to more than one request", bank);
 
-    assert property (@(posedge clk) disable iff (!rst_n) grant_replay[bank] |-> ~slot_read[free_port])
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && grant_replay[bank] |-> ~slot_read[free_port])
       else $error("bank %0d replay return port %0d taken by a fresh load", bank, free_port);
   end
 
@@ -765,16 +767,16 @@ module dmem_arbiter
   assign arb_idle = ~head_valid & (&book_empty) & ~read_valid & ~(|cap_valid) & ~write_valid & ~(|sent);
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) rsp_pop |-> read_reserved != 3'd0)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && rsp_pop |-> read_reserved != 3'd0)
     else $error("dma response taken with no entry reserved");
 
-  assert property (@(posedge clk) disable iff (!rst_n) read_reserved <= 3'(RSP_ENTRIES))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> read_reserved <= 3'(RSP_ENTRIES))
     else $error("dma response entries over-reserved");
 
-  assert property (@(posedge clk) disable iff (!rst_n) bist_drive |-> arb_idle)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && bist_drive |-> arb_idle)
     else $error("bist drives the banks while the arbiter is busy");
 
-  assert property (@(posedge clk) disable iff (!rst_n) head_grant |-> port_any)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && head_grant |-> port_any)
     else $error("replay granted with no free return port");
 
 endmodule

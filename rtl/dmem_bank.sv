@@ -351,19 +351,21 @@ module dmem_bank
     wb_inject <= s3_inject;
   end
 
+  // The checks begin at the second edge with rst_n high: rst_n comes from a synchronizer
+  // stage without a clear, which holds no value before the first edge after power-up.
   // the arbiter keeps the write-back cycle and the queue entries apart
-  write_back_alone: assert property (@(posedge clk) disable iff (!rst_n) wb_valid |-> !s2_valid);
+  write_back_alone: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && wb_valid |-> !s2_valid);
 
   queue_read_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    cmd_valid && cmd_write && !bist_en && cmd_src == SRC_QUEUE |-> cmd_qidx < WQ_INDEX_BITS'(WQ_ENTRIES));
+    $past(rst_n) && cmd_valid && cmd_write && !bist_en && cmd_src == SRC_QUEUE |-> cmd_qidx < WQ_INDEX_BITS'(WQ_ENTRIES));
 
   for (genvar source = 0; source < 4; source++) begin : g_enqueue_check
     enqueue_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-      enq_valid[source] |-> enq_index[WQ_INDEX_BITS*source +: WQ_INDEX_BITS] < WQ_INDEX_BITS'(WQ_ENTRIES));
+      $past(rst_n) && enq_valid[source] |-> enq_index[WQ_INDEX_BITS*source +: WQ_INDEX_BITS] < WQ_INDEX_BITS'(WQ_ENTRIES));
 
     for (genvar other = source + 1; other < 4; other++) begin : g_pair
       enqueue_apart: assert property (@(posedge clk) disable iff (!rst_n)
-        !(enq_valid[source] && enq_valid[other]
+        $past(rst_n) |-> !(enq_valid[source] && enq_valid[other]
           && enq_index[WQ_INDEX_BITS*source +: WQ_INDEX_BITS] == enq_index[WQ_INDEX_BITS*other +: WQ_INDEX_BITS]));
     end
   end

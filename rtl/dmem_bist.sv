@@ -160,10 +160,12 @@ module dmem_bist
     end
   end
 
+  // The checks begin at the second edge with rst_n high: rst_n comes from a synchronizer
+  // stage without a clear, which holds no value before the first edge after power-up.
   // the select never changes next to a command
-  assert property (@(posedge clk) disable iff (!rst_n) bist_cmd_valid |-> bist_en && $past(bist_en, SETTLE_CYCLES));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && bist_cmd_valid |-> bist_en && $past(bist_en, SETTLE_CYCLES));
   for (genvar distance = 1; distance <= SETTLE_CYCLES; distance++) begin : g_settle
-    assert property (@(posedge clk) disable iff (!rst_n) $fell(bist_en) |-> !$past(bist_cmd_valid, distance));
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $fell(bist_en) |-> !$past(bist_cmd_valid, distance));
   end
 
 endmodule

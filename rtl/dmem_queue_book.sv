@@ -217,25 +217,27 @@ module dmem_queue_book
     end
   end
 
+  // The checks begin at the second edge with rst_n high: rst_n comes from a synchronizer
+  // stage without a clear, which holds no value before the first edge after power-up.
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) (level & (level + 1'b1)) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> (level & (level + 1'b1)) == '0)
     else $error("write queue level is no thermometer code");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   $onehot0(taken) && (taken & ~candidate) == '0 && !(drain && taken_any))
+                   $past(rst_n) |-> $onehot0(taken) && (taken & ~candidate) == '0 && !(drain && taken_any))
     else $error("write queue given a source that is no candidate, or two grants");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   $countones(entry_valid) + $countones(append) <= WQ_ENTRIES)
+                   $past(rst_n) |-> $countones(entry_valid) + $countones(append) <= WQ_ENTRIES)
     else $error("write queue above %0d entries", WQ_ENTRIES);
 
-  assert property (@(posedge clk) disable iff (!rst_n) (entry_write & entry_valid) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> (entry_write & entry_valid) == '0)
     else $error("write queue append into a full entry");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $countones(entry_valid) == $countones(level))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> $countones(entry_valid) == $countones(level))
     else $error("write queue count differs from its valid entries");
 
-  assert property (@(posedge clk) disable iff (!rst_n) drain |-> (|(entry_valid & head_onehot)) && head_ready)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && drain |-> (|(entry_valid & head_onehot)) && head_ready)
     else $error("write queue drains an empty or waiting head");
 
 endmodule

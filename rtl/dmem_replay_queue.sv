@@ -175,22 +175,24 @@ module dmem_replay_queue
     end
   end
 
+  // The checks begin at the second edge with rst_n high: rst_n comes from a synchronizer
+  // stage without a clear, which holds no value before the first edge after power-up.
   // checks
   assert property (@(posedge clk) disable iff (!rst_n)
-                   $countones(entry_valid) + $countones(lose) <= REPLAY_ENTRIES)
+                   $past(rst_n) |-> $countones(entry_valid) + $countones(lose) <= REPLAY_ENTRIES)
     else $error("replay queue above %0d entries", REPLAY_ENTRIES);
 
-  assert property (@(posedge clk) disable iff (!rst_n) (level & (level + 1'b1)) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> (level & (level + 1'b1)) == '0)
     else $error("replay queue level is no thermometer code");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (entry_write & entry_valid) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> (entry_write & entry_valid) == '0)
     else $error("replay insert into a full entry");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $countones(entry_valid) == $countones(level))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> $countones(entry_valid) == $countones(level))
     else $error("replay queue level differs from its valid entries");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   head_valid |-> entry_valid[head_index] && entry_tag[head_index] == head_tag
+                   $past(rst_n) && head_valid |-> entry_valid[head_index] && entry_tag[head_index] == head_tag
                                   && head_bank == NUM_BANKS'(1) << entry_address[head_index][2:0]
                                   && head_line_copy == {NUM_BANKS{entry_address[head_index][10:3]}})
     else $error("replay head registers differ from their entry");

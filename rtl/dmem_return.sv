@@ -256,8 +256,10 @@ module dmem_return
   assign dma_rsp_ecc = entry_ecc[read_pointer];
 
   // checks
+  // The checks begin at the second edge with rst_n high: rst_n comes from a synchronizer
+  // stage without a clear, which holds no value before the first edge after power-up.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) pipe_valid[PIPE_STAGES-1][bank] |-> bank_rd_valid[bank]);
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && pipe_valid[PIPE_STAGES-1][bank] |-> bank_rd_valid[bank]);
   end
 
   // at most one bank per destination in a cycle, since the chains merge by or
@@ -268,8 +270,8 @@ module dmem_return
       assign dest_hit[bank] = bank_valid[bank] & (bank_dest[bank] == 2'(dest));
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(dest_hit));
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> $onehot0(dest_hit));
   end
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count < (POINTER_BITS + 1)'(RSP_ENTRIES)));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && push |-> (count < (POINTER_BITS + 1)'(RSP_ENTRIES)));
 
 endmodule

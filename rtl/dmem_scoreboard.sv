@@ -70,13 +70,15 @@ module dmem_scoreboard
   end
 
   // checks
+  // The checks begin at the second edge with rst_n high: rst_n comes from a synchronizer
+  // stage without a clear, which holds no value before the first edge after power-up.
   for (genvar entry = 0; entry < REPLAY_ENTRIES; entry++) begin : g_check_entry
-    assert property (@(posedge clk) disable iff (!rst_n) entry_valid[entry] |-> busy[entry_tag[entry]])
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && entry_valid[entry] |-> busy[entry_tag[entry]])
       else $error("replay entry %0d waits with its tag not busy", entry);
   end
 
   for (genvar stage = 0; stage < FlightStages; stage++) begin : g_check_flight
-    assert property (@(posedge clk) disable iff (!rst_n) flight_valid[stage] |-> busy[flight_tag[stage]])
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && flight_valid[stage] |-> busy[flight_tag[stage]])
       else $error("granted replay in stage %0d with its tag not busy", stage);
   end
 
