@@ -402,9 +402,11 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
        gating follows ``rst_n`` at once. The AHB slave takes ``hresetn``'s
        assertion on an ``hclk`` edge. The sign-off's crossing entry that
        waived every endpoint of ``rst_n`` is gone.
-     - white-box reset-edge check and the partial stores cut by a reset in the
-       ``core_reset`` and ``fabric_reset`` runs; the sign-off's crossing check
-       (run 29)
+     - ``make check-reset-edge`` on the synthesized and final netlists (it
+       fails on the netlist of the earlier RTL, 1,176 inputs, and on a copy
+       whose core reset's second stage is cleared at once, in CI); the
+       partial stores cut by a reset in the ``core_reset`` and
+       ``fabric_reset`` runs; the sign-off's crossing check (run 29)
    * - N1
      - Read as the synchronizer's output or a flip-flop sampling it, the new
        logic reset missed a reset pulse that ended just before an edge: the

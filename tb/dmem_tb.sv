@@ -274,13 +274,6 @@ module dmem_tb;
     .dma_rsp_ready (dma_rsp_ready)
   );
 
-  // white-box: failures of the bound checkers, and the release time of hresetn that they allow for
-  always @(posedge clk) begin
-    while (dmem_tb_white_box::failures.size() > 0) failure(dmem_tb_white_box::failures.pop_front());
-  end
-
-  always @(posedge hresetn) dmem_tb_white_box::hresetn_rise = $realtime;
-
   // clk from +period_ns, sampled just before each rising edge
   initial begin
     int period_ps;
@@ -338,8 +331,6 @@ module dmem_tb;
     $display("queue model: %0d cycles compared, %0d with issue_hold and %0d with dma_wr_ready low expected, %0d writes queued",
              u_check.u_queues.compared, u_check.u_queues.compared_high, u_check.u_queues.compared_full,
              u_check.u_queues.queued_writes);
-    $display("white-box reset check: %0d reset nets (%0d of the top), %0d edges; %0.1f us simulated",
-             dmem_tb_white_box::nets, dmem_tb_white_box::top_nets, dmem_tb_white_box::edges, $realtime / 1000.0);
     if (errors + u_ahb.errors + u_check.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -703,7 +694,6 @@ module dmem_tb;
     u_ahb.reset_release();
     cycles(4);
     release_core_reset();
-    dmem_tb_white_box::armed = 1'b1;
   endtask
 
   // rst_n rises half a period before edge E1, so the first transfer is accepted at E1 + 2
@@ -1756,17 +1746,6 @@ module dmem_tb;
     reset_in_traffic(archive, 1'b1, HCLK_NS - EDGE_MARGIN_NS, 1'b0);
     reset_behind_partial(1'b0);
     reset_behind_partial(1'b1);
-    expect_reset_checkers();
-  endtask
-
-  // The bound reset checkers are in place in all eight banks and all seven of the top's modules, or in none of
-  // a group where the design has been flattened (the top's netlist, and the top's mutant runs).
-  task automatic expect_reset_checkers();
-    int bank_nets = dmem_tb_white_box::nets - dmem_tb_white_box::top_nets;
-    if (!(bank_nets inside {0, 8}) || !(dmem_tb_white_box::top_nets inside {0, 7}) ||
-        (dmem_tb_white_box::nets > 0 && dmem_tb_white_box::edges == 0))
-      failure($sformatf("white-box: reset checkers on %0d bank and %0d top nets with %0d edges, expected 8 and 7, or 0 where flattened",
-                        bank_nets, dmem_tb_white_box::top_nets, dmem_tb_white_box::edges));
   endtask
 
   // A partial store is the bank's edge-1 command, a slot store written at once or a queued store as it drains,
@@ -1795,11 +1774,6 @@ module dmem_tb;
     end
     repeat (command_edge - capture) @(posedge clk);
     #(period_ns - EDGE_MARGIN_NS);
-    // white-box: the command that the test aims at, where the banks keep their names
-    if (dmem_tb_white_box::nets > dmem_tb_white_box::top_nets &&
-        (dmem_tb_white_box::bank_partial[0] !== 1'b1 || dmem_tb_white_box::bank_line[0] !== line[10:3]))
-      failure($sformatf("white-box: bank 0's command before edge %0d is not the partial store of line %0d",
-                        command_edge + 1, line[10:3]));
     rst_n = 1'b0;
     cycles(10);
     release_core_reset();
@@ -1959,16 +1933,12 @@ module dmem_tb;
     fabric_reset_at(2, 1'b1, HCLK_NS / 2.0);
     fabric_reset_at(0, 1'b1, HCLK_NS - EDGE_MARGIN_NS);
     fabric_reset_at(2, 1'b0, period_ns - EDGE_MARGIN_NS);
-    expect_reset_checkers();
 
-    // With test_mode high the slave takes hresetn straight from the pin, as scan test needs, and the resets
-    // then change off the clock edges by design, so the white-box check rests meanwhile.
-    dmem_tb_white_box::armed = 1'b0;
+    // With test_mode high the slave takes hresetn straight from the pin, as scan test needs.
     test_mode = 1'b1;
     fabric_reset_at(2, 1'b1, HCLK_NS / 2.0);
     repeat (4) @(posedge hclk);
     test_mode = 1'b0;
-    dmem_tb_white_box::armed = 1'b1;
 
     // the core kept running and counting through the fabric resets
     cycles(1500);
