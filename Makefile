@@ -690,6 +690,43 @@ check-vt-share-bad:
 	@grep -q "limit 25%: FAIL" $(vt_share_dir)/bad.txt
 	@echo "check-vt-share-bad: the check failed on the turned copy, as it must"
 
+# No asynchronously asserted reset reaches synchronous logic other than a synchronizer's next
+# stage, in functional mode: the top with the banks as blocks, and the bank (whose own reset
+# input changes on clock edges, by its contract, so that only its asynchronous flip-flops count).
+# The final netlists by default; CI names the synthesized ones.
+RESET_EDGE_TOP_NETLIST ?= $(BUILD)/dmem/9_final.v
+RESET_EDGE_BANK_NETLIST ?= $(BUILD)/dmem_bank/9_final.v
+reset_edge_dir = $(CHECKS_DIR)/reset_edge
+reset_edge_liberty = $(wildcard $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_*.lib*)
+reset_edge_cmd = python3 -B tests/reset_edge.py $(1) --liberty $(reset_edge_liberty) --hold test_mode=0 --hold scan_en=0
+reset_edge_top = $(call reset_edge_cmd,$(1)) --ports rtl/dmem_bank.sv --reset rst_n --reset hresetn
+reset_edge_bank = $(call reset_edge_cmd,$(1)) --ports $(sram_models)
+
+.PHONY: check-reset-edge check-reset-edge-bad
+check-reset-edge:
+	@mkdir -p $(reset_edge_dir)
+	@test -n "$(reset_edge_liberty)" || { echo "check-reset-edge: no Liberty files"; exit 1; }
+	@status=0; $(call reset_edge_top,$(RESET_EDGE_TOP_NETLIST)) > $(reset_edge_dir)/top.txt || status=$$?; \
+	  $(call reset_edge_bank,$(RESET_EDGE_BANK_NETLIST)) > $(reset_edge_dir)/bank.txt || status=$$?; \
+	  echo "top: $(RESET_EDGE_TOP_NETLIST)"; cat $(reset_edge_dir)/top.txt; \
+	  echo "bank: $(RESET_EDGE_BANK_NETLIST)"; cat $(reset_edge_dir)/bank.txt; exit $$status
+
+# the check must refuse a copy of the synthesized top whose core reset's second stage is cleared
+# asynchronously like the first (before scan insertion, where both stages are plain flip-flops),
+# so that the core's logic takes the reset off the clock edge
+RESET_EDGE_BAD_NETLIST ?= $(BUILD)/dmem/synth/dmem.v
+
+check-reset-edge-bad:
+	@mkdir -p $(reset_edge_dir)
+	@rm -f $(reset_edge_dir)/top_cleared.v
+	@python3 -B tests/netlist_edit.py $(RESET_EDGE_BAD_NETLIST) --output $(reset_edge_dir)/top_cleared.v \
+	  async-clear --register 'u_core_reset\.sync' --like 'u_core_reset\.meta'
+	@if $(call reset_edge_top,$(reset_edge_dir)/top_cleared.v) > $(reset_edge_dir)/bad.txt; then \
+	  cat $(reset_edge_dir)/bad.txt; echo "check-reset-edge-bad: the check passed the cleared copy"; exit 1; fi
+	@grep -E "^(source u_core_reset.sync|  violations|RESET_EDGE)" $(reset_edge_dir)/bad.txt
+	@grep -q "^source u_core_reset.sync: [0-9]* violations" $(reset_edge_dir)/bad.txt
+	@echo "check-reset-edge-bad: the check failed on the cleared copy, as it must"
+
 # the top's units synthesized alone with the top's script, for the size of each in the specification
 TOP_UNITS := dmem_arbiter dmem_return dmem_regs dmem_ahb dmem_bist
 units := $(BUILD)/units

@@ -1,6 +1,7 @@
 #!/bin/bash
 # checks of every landing: sign-off of the sources at both levels, the bank's flow through
-# placement with its equivalence, early sign-off of every level, and the floorplan check
+# placement with its equivalence, early sign-off of every level, the reset structure of the
+# synthesized netlists, and the floorplan check
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,6 +50,9 @@ check bank-early signoff_check bank_early signoff/dmem_bank.toml --early build/d
 check top-synthesis make synth-top
 check top-early signoff_check top_early signoff/dmem.toml --early build/dmem/synth/dmem.v \
     --out build/signoff/early_top
+check reset-edge make check-reset-edge RESET_EDGE_TOP_NETLIST=build/dmem/synth/dmem.v \
+    RESET_EDGE_BANK_NETLIST=build/dmem_bank/synth/dmem_bank.v
+check reset-edge-fails-on-bad-input make check-reset-edge-bad
 check floorplan make check-floorplan
 check floorplan-fails-on-bad-input make check-floorplan-bad
 

@@ -40,7 +40,7 @@ signoff_level() {
 }
 
 checks="flat-timing check-floorplan check-floorplan-top check-scan-bank check-scan-top check-scan-inputs check-reset-x
-    check-reset-x-netlist check-bist-netlist check-vt-share"
+    check-reset-x-netlist check-reset-edge check-bist-netlist check-vt-share"
 
 step layout-bank make gds-bank route-bank views-bank
 step signoff-bank signoff_level dmem_bank $beside_jobs &

@@ -280,6 +280,30 @@ def cut_reset(args, instances, loads, text):
     return text
 
 
+def async_clear(args, instances, text):
+    """Give every matching register the cell and the asynchronous pins of a model register."""
+    models = [name for name, (cell, connections) in instances.items()
+              if "D" in connections and re.fullmatch(args.like, register_name(name))]
+    if len(models) != 1:
+        raise ValueError(f"{len(models)} instances match the model {args.like}")
+    model_cell, model_connections = instances[models[0]]
+    extra = {pin: net for pin, net in model_connections.items() if pin in args.pins}
+    if set(extra) != set(args.pins):
+        raise ValueError(f"{register_name(models[0])} lacks pins {sorted(set(args.pins) - set(extra))}")
+    for name in matching_registers(instances, args.register):
+        cell, connections = instances[name]
+        start = re.search(r"(?<=\s)" + re.escape(name) + r"\s*\(", text).start()
+        cell_start = text.rindex(cell, 0, start)
+        end = text.index(";", start)
+        statement = text[start:end]
+        closing = statement.rindex(")")
+        pins = "".join(f", .{pin}({net})" for pin, net in extra.items())
+        statement = statement[:closing] + pins + statement[closing:]
+        text = text[:cell_start] + model_cell + text[cell_start + len(cell):start] + statement + text[end:]
+        print(f"{register_name(name)}: {cell} became {model_cell} with {', '.join(f'{p} on {n}' for p, n in extra.items())}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -295,6 +319,10 @@ def main():
     cut_parser.add_argument("--reset-port", default="rst_n")
     cut_parser.add_argument("--synchronizer", default=r"u_core_reset\.sync")
     cut_parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE")
+    clear_parser = commands.add_parser("async-clear", help="clear every matching register as a model register is")
+    clear_parser.add_argument("--register", required=True, help="regular expression on the register name")
+    clear_parser.add_argument("--like", required=True, help="regular expression on the model register's name")
+    clear_parser.add_argument("--pins", nargs="+", default=["SETN", "RESETN"])
     args = parser.parse_args()
 
     instances, loads = read_netlist(args.netlist)
@@ -302,6 +330,8 @@ def main():
     try:
         if args.command == "tie":
             text = tie(args, instances, text)
+        elif args.command == "async-clear":
+            text = async_clear(args, instances, text)
         else:
             text = cut_reset(args, instances, loads, text)
     except ValueError as error:
