@@ -860,6 +860,11 @@ latency and ``WQ_DEPTH`` are unchanged, and the bank's RTL is as it was. A
 later change to the RTL needs a reason from a report, a review finding or a
 failing test. Review case S5 gave one, at commit ``ef700ea``: the bank
 poisons only a word that keeps an unwritten byte (see Bank interface).
+Review rows D1 to D3 gave three more, at commits ``c29a6f9`` and
+``3aa5a47``: the arbitration order of rules 2 and 3, the partial-line match
+of the replay head and the aged DMA read, and the reset synchronizers'
+plain second stage (see Arbitration, and Resets, test and clock gating). The RTL assertions begin
+one edge after a reset since commit ``12f5bd9``, with the same netlists.
 
 The outlines come from 52% utilization in the partitions.
 

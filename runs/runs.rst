@@ -293,6 +293,24 @@ clock tree built.
      - as run 25
      - 6 router violations, DRC and LVS pass
      - 31 cells swapped to SLVT
+   * - 29 arbitration and reset repairs
+     - bank
+     - sign-off, layout rebuilt identical
+     - +32.9 (sign-off, as run 16)
+     - 0
+     - +15.1 (sign-off)
+     - n/a
+     - 0 router violations
+     - 27,183 cells in the final netlist, 12.0% SLVT
+   * - 29 arbitration and reset repairs
+     - top
+     - sign-off of trial 29c (five trials)
+     - -114.3 (sign-off)
+     - -17,620
+     - -4.5 (sign-off)
+     - tightest global-route edge 145%
+     - 1,181 router markers and one open (sign-off); 282 judged DRC markers, 130 LVS shorts
+     - 66,134 cells in the final netlist, 8.2% SLVT; 2,033 hold buffers
 
 Records
 -------
@@ -347,3 +365,6 @@ Records
   setup margin.
 - ``28_top_threshold_eco.rst``: the sign-off of run 26's route, and the ECO
   stage's threshold swaps on it.
+- ``29_reset_and_arbitration_repairs.rst``: both levels laid out after the
+  arbitration and reset repairs, five top trials, the route kept from the
+  router's first call and finished, and the sign-off of both levels.

@@ -7,7 +7,7 @@ stalls, a DMA port and AHB-Lite registers for BIST, ECC and statistics. It is
 built in ASAP7 at 900 MHz in two levels: the bank partition `dmem_bank`,
 placed eight times, and the top `dmem`.
 
-![Routed top of run 25 (commit 3b62f75)](runs/dmem_routed_run25.png)
+![Routed top of run 29 (trial 29c, flow of commit 3dc9a1d)](runs/dmem_routed_run29.png)
 
 **Release 1.0 is commit `4c0f531`.** One `make signoff` from a clean
 checkout of it rebuilt both levels and ran the sign-off on each (run 19): the
@@ -24,38 +24,39 @@ checks, the scan, reset and BIST simulations on the final netlists pass;
 flat timing (no top wires) and the top's floorplan check (one return
 register 0.4 um out of place) fail.
 
-After the release the top's flow changed (runs 20 to 26): scan chains
+After the release the top's flow changed (runs 20 to 28): scan chains
 ordered leaf by leaf after the clock tree, hold padding of the ends that miss
 only, setup from the scan inputs as a false path in the functional and BIST
-modes (proved on the final netlists), a router that stops after eight
-passes, a power grid with an M6 pair across each bank row's middle, and the
-return chains and store buses placed by bit slice with the return pins in
-two bands (run 23). `make signoff` on commit `844fe58` (run 24) signed the
-bank off again (`SIGNOFF PASS dmem_bank: 29 passed`); the top's router left
-2,579 violations in the west strip and its sign-off read setup -171.5 ps on
-the grant-to-replay loop. With the arbiter's logic, less its data
-registers, placed in its own box at the spine's height (commit `3b62f75`,
-run 25) the router left 442 violations and the sign-off read setup -84.5 ps
-(47 endpoints), with hold met, and the top's floorplan check passes. A
-second router call from the first call's wires (commit `0fb2309`, run 26)
-took that route to 6 violations, the first top route that the flow can
-extract; its ECO repair still moves too much and is taken back (commit
-`c094236`). The ECO stage now swaps thresholds only, which moves no cell:
-on run 26's route it took the sign-off's setup from -85.4 to -22.6 ps and
-the route kept its 6 violations, and that route passes LVS, DRC and the
-parasitics check (run 28). Deeper bank pins and delayed bank clock pins
-were tried and taken back, since the route failed with them (run 27). The
-flow of commit `854c752` builds run 28's layout. The top is **not signed
-off**. Each figure below names its run, and each run record its commit.
+modes (proved on the final netlists), a power grid with an M6 pair across
+each bank row's middle, the return chains and store buses placed by bit
+slice, the arbitration core in its own box at the spine's height (run 25),
+and a second router call from the first call's wires (run 26). Run 26's
+route had 6 router violations and passed LVS, DRC and parasitics, with
+setup -22.6 ps at SS after the ECO stage's threshold swaps (run 28).
+
+Three RTL defects were then repaired (design review rows D1 to D3, see RTL
+freeze below) and both levels laid out again (run 29). The bank's netlist
+did not change; its layout was rebuilt identical and its sign-off passes
+every check but one at commit `a04b354` (`SIGNOFF FAIL dmem_bank: 28
+passed; failed: gatesim`), and the gate-level check passes 24 of 24 once the
+RTL assertions wait for the reset (commit `12f5bd9`, `--only gatesim`). The
+repaired arbitration logic is denser in the arbitration core's box, and the
+top no longer routes cleanly: of five trials the flow keeps the router's
+first call (1,202 markers) and its finishing pass leaves 1,036, which the
+sign-off counts as 1,181 markers and one open net, with 282 judged DRC
+markers and 130 LVS shorts, all in the core's box. The flow cannot extract
+that route, so the ECO stage repaired nothing; the sign-off reads setup
+-114.3 ps at SS and hold -4.5 ps at FF. The top is **not signed off**.
+Each figure below names its run, and each run record its commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in run 24); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 24, 27 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -22.6 ps at SS in func and bist (40 endpoints, -0.40 ns), hold and output budgets met (sign-off, run 26's route after the ECO's threshold swaps, run 28); -85.4 ps before them; -171.5 ps in run 24 | 28, 24 |
-| Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires: into the banks hold +88.8 ps at FF, setup +17.4 ps at SS; out: hold +11.4 ps at FF; flat timing fails on the top's own paths (setup -53.8 ps at SS, hold -10.9 ps at FF at the slot inputs) (run 28, func mode) | 26, 28 |
-| Top routing on M1 to M7 | no violation | 6 router violations, shorts against the blockage beside north banks' M5 pins; LVS, DRC and parasitics pass (sign-off of run 26's route, run 28); 442 in run 25; 2,579 in run 24 | 28, 25, 24 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -114.3 ps at SS in func and bist (696 endpoints, -17.62 ns), output setup -55.6 ps at `scan_out[20]`, hold -4.5 ps at FF (sign-off of run 29's route, not extracted by the flow, so not repaired by the ECO stage); -22.6 ps on run 26's route after the ECO's threshold swaps, before the RTL repairs (run 28) | 29, 28 |
+| Crossings into and out of the banks (flat) | met at SS and FF | not measured on run 29's route, which has no extracted wires; on run 26's route (run 28, func mode) met with both levels' wires: into the banks hold +88.8 ps at FF, setup +17.4 ps at SS, out of them hold +11.4 ps at FF | 28 |
+| Top routing on M1 to M7 | no violation | not met: 1,181 router markers and one open net in the arbitration core's box, 282 judged DRC markers, 130 LVS shorts (sign-off, run 29); 6 on run 26's route before the RTL repairs (run 28); 442 in run 25 | 29, 28, 25 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -63,7 +64,7 @@ off**. Each figure below names its run, and each run record its commit.
 | Utilization in the partitions | 52% | bank 54.6% placed | 10 |
 | Outline | near square | 365.90 x 363.42 um (aspect 0.993) | 12 |
 | Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 12 |
-| SLVT share | 25% at most | bank 11.1%, top 9.7% (placed) | 16, 15 |
+| SLVT share | 25% at most, every level | final netlists (`make check-vt-share`): bank 12.0% (3,273 of 27,183 cells), top 8.2% (5,433 of 66,134 cells, banks and SRAMs not counted) | 29 |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.2%, bank 97.5% and 97.3% | 16, 17 |
 | Bank cells | 18,000 planned | 16,803 | 16 |
 | Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,768 | 11 |
@@ -81,9 +82,24 @@ registers have one copy for each bank row. Function, latency and the bank's
 RTL are unchanged. The outlines at 52% utilization in the partitions are
 69.174 x 174.42 um for the bank (core 67.0 x 172.3 um) and 365.90 x 363.42 um
 for the die. A later RTL change needs a reason from a report, a review finding
-or a failing test. One was made, at commit `ef700ea`, for review case S5: a
-word that a partial store replaces in full is written back clean instead of
-poisoned; the bench's `ecc` run fails on the RTL before it.
+or a failing test. These were made:
+
+- commit `ef700ea`, for review case S5: a word that a partial store replaces
+  in full is written back clean instead of poisoned; the bench's `ecc` run
+  fails on the RTL before it.
+- commits `c29a6f9` and `3aa5a47`, for review rows D1 to D3: the aged DMA
+  read ranks before the replay head, the replay head and the aged read yield
+  to a partial store of their line in the cycle before, and each reset
+  synchronizer gives the logic its reset from a plain second stage. The
+  `partial` and `dma` runs fail on the RTL before the first two, and `make
+  check-reset-edge` on the netlist before the third.
+- commit `12f5bd9`: the RTL assertions begin one edge after a reset, since
+  the synchronizers' second stage has no value before the first edge; the
+  sign-off's gate-level check failed every run before it. The synthesized
+  netlists are unchanged.
+
+No ECO patch of an earlier layout is kept apart from the flow: the ECO
+stage (`flow/eco.tcl`) runs on every route.
 
 ## Build and test
 
@@ -97,7 +113,8 @@ scripts in `$FLOW_HOME`. The test command is
 which runs the sign-off command's source checks (lock, design, bench,
 mutants, coverage) at both levels, the bank's flow through detailed placement with its
 equivalence proof, the early sign-off of both levels, and the floorplan
-check. Other targets:
+check, with the reset-edge check on the synthesized netlists and its run on
+a bad input. Other targets:
 
 | Target | Result |
 |---|---|
@@ -113,6 +130,8 @@ check. Other targets:
 | `make check-scan-bank`, `make check-scan-top` | scan shift through every chain of the final netlists |
 | `make check-reset-x`, `make check-reset-x-netlist` | no control output unknown after reset, in four-state simulation, on the RTL and on the final netlists |
 | `make check-bist-netlist` | March C- through the AHB-Lite registers on the final netlists, clean and with a fault planted in each bank |
+| `make check-reset-edge` | no asynchronously asserted reset reaches a synchronous input other than a synchronizer's next stage, in functional mode, on the final netlists of both levels (CI runs it on the synthesized ones) |
+| `make check-vt-share` | the SLVT share of each level's final netlist, against 25% |
 | `make check-scan-inputs` | the scan inputs reach only SI pins and every SE pin follows `scan_en`, on the final netlists: the proof of the setup false path from `scan_in` in the functional and BIST constraints |
 | `make global-route-top` | a top trial judged on its global routes after repair (`build/dmem/8_global_route.odb`), outside the stage stamps |
 | `make synth-units` | each unit of the top synthesized alone, for its size |
@@ -123,7 +142,8 @@ check. Other targets:
 Each of the project's own checks has a twin that must see it fail on a bad
 input (`check-floorplan-bad`, `check-constraints-bad`, `flat-summary-bad`,
 `check-scan-bank-bad`, `check-scan-top-bad`, `check-reset-x-bad`,
-`check-reset-x-netlist-bad`, `check-bist-netlist-bad`, `check-scan-inputs-bad`, `ir-map-bad`).
+`check-reset-x-netlist-bad`, `check-bist-netlist-bad`, `check-scan-inputs-bad`, `ir-map-bad`,
+`check-reset-edge-bad`, `check-vt-share-bad`).
 
 ## Hand-off views
 
@@ -140,9 +160,10 @@ input (`check-floorplan-bad`, `check-constraints-bad`, `flat-summary-bad`,
 | Liberty | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | the final layout with that corner's SPEF against `constraints/LEVEL_view.sdc` (clocks and derates only), a session per corner; the top's through the banks' views of the same corner |
 | SDC | `LEVEL_func.sdc`, `LEVEL_bist.sdc`, `LEVEL_shift.sdc` | each mode's constraints with the clocks propagated and the port budgets resolved to their reference registers |
 
-The bank's views are complete (run 16). The top's views, SPEF and Liberty
-included, were first written from the route of run 26, which the flow can
-extract; they come from a layout that is not signed off. Every figure that rests on the SRAMs' typical-only models (their delays,
+The bank's views are complete (run 16, rebuilt identical in run 29). The
+top's SPEF and Liberty views were written from run 26's route (run 28); on
+run 29's route the flow writes none, since its shorts stop the extraction,
+and the other views come from a layout that is not signed off. Every figure that rests on the SRAMs' typical-only models (their delays,
 with a 10% derate, and their access power in the IR figures) is an estimate.
 
 ## Documents
@@ -159,43 +180,32 @@ with a 10% derate, and their access power in the IR figures) is an estimate.
 `signoff/pending` lists every check that is not met, with its figure and
 cause. In short:
 
-- The top does not route cleanly: 6 router violations on the layout that
-  the flow builds, all shorts between a top wire's end and a north bank's
-  blockage beside an M5 pin on its spine edge, which neither LVS nor DRC
-  sees (run 28). The arbitration core's box routes only at the edge of its
-  capacity: when the placement moved with deeper bank pins (run 27), the
-  router left 1,576 violations there, and its wires fill some 80 to 90% of
-  M2 to M5 inside it on the global routes.
-- Setup: -22.6 ps at SS on 40 endpoints in the arbitration logic after the
-  ECO's threshold swaps (run 28), from -85.4 ps. The swaps stopped there;
-  what remains needs sizing or buffering, which the box cannot take on the
-  routed layout.
-- Slew: 101 pins over their limit at SS, worst 0.555 ns at the store copies'
-  inputs, on the capture-to-copy wires across the west strip (run 28).
-- IR drop: 2.20% (VDD) and 2.04% (VSS) at the worst bank at 1x on the grid as
-  built, against 1.8%, from 3.73% and 3.69% on the old grid (runs 28, 17). The
-  sign-off feeds each bank strap at its middle, and the grid crosses both
-  rows' middles; denser M7, which the grid study needs for about 1.5%, left
-  the router over 7,900 violations (run 22), so M7 stays at 10.8 um.
-- Hold buffers: 5,614 in the routed top of run 25 and 6,491 in run 24,
-  against 18,919 in release 1.0; the return registers beside the banks'
-  pins and the early slot capture gates keep most of them, short of the
-  tenfold cut.
+- The top does not route cleanly on run 29's layout: 1,181 router markers
+  and one open net in the arbitration core's box, which also carry the DRC
+  markers, the LVS shorts and the net without parasitics. The repaired
+  arbitration logic fills the box more than run 26's did, which routed with
+  6 violations; neither a larger box at lower density nor padding of the
+  core's cells helped (run 29).
+- Setup -114.3 ps at SS and hold -4.5 ps at FF, on a route that the flow
+  could not extract, so that the ECO stage had nothing to repair with.
+- Slew: 164 pins over their limit at SS, worst 0.665 ns (run 29).
+- IR drop: 2.20% (VDD) and 2.04% (VSS) at the worst bank at 1x against 1.8%
+  (run 28); the grid has not changed since.
+- Flat timing needs the top's extracted wires, which run 29's route lacks.
 - The top's record (`runs/signoff.csv`) keeps run 13's figures, since each
   layout moves them until the top closes.
-- The core reset's immediate assertion beyond its synchronizer is listed
-  with its reason in the crossing check, which does not verify it; the
-  bench's `core_reset` run exercises it (the core reset alone in mid-traffic,
-  and an access in the first cycle after its release).
 - What the testbench does not check is listed in [tb/README.rst](tb/README.rst).
 
 Each pending row and its best figure:
 
 | Row | Best figure | Run |
 |---|---|---|
-| `dmem:routing` | 6 router violations on the layout the flow builds (run 28); 1,576 with deeper bank pins (run 27); 442 in run 25; 2,579 in run 24 | 28, 27, 25, 24 |
-| `dmem:slack` | -22.6 ps on 40 endpoints after the ECO's threshold swaps (run 28); -85.4 ps before them | 28 |
-| `dmem:electrical` | 94 pins over their slew at SS (run 22); 101 in run 28 | 22, 28 |
-| `dmem:ir` | 2.20% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (run 28); 3.73% and 3.69% on the old grid | 28, 22, 17 |
+| `dmem:routing` | 1,181 markers and one open on the repaired RTL (run 29); 6 router violations on run 26's route before the repairs (run 28) | 29, 28 |
+| `dmem:drc` | 282 judged markers (run 29); passed on run 26's route (run 28) | 29, 28 |
+| `dmem:lvs` | 130 shorts, one open (run 29); passed on run 26's route (run 28) | 29, 28 |
+| `dmem:parasitics` | one open net (run 29); passed on run 26's route (run 28) | 29, 28 |
+| `dmem:slack` | -114.3 ps on 696 endpoints (run 29); -22.6 ps on run 26's route after the threshold swaps (run 28) | 29, 28 |
+| `dmem:electrical` | 164 pins over their slew at SS (run 29); 101 on run 26's route (run 28) | 29, 28 |
+| `dmem:ir` | 2.20% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (run 28); 3.73% and 3.69% on the old grid | 28, 17 |
 | `dmem:record` | runs/signoff.csv keeps run 13's figures of the top | 19 |
-| `flat_timing` | with both levels' wires, crossings met; the top's own paths setup -53.8 ps at SS, hold -10.9 ps at FF at the slot inputs, whose cause (banks' registers 25 ps early) a buffer at each bank's clock pin addresses, not yet on a route that keeps it | 28, 27 |
+| `flat_timing` | no extracted top wires on run 29's route; on run 26's route the crossings met and the top's own paths missed (run 28) | 29, 28 |
