@@ -13,7 +13,9 @@ module reset_x_tb;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
+  // unknown at power-up and driven low at time 0, so that the synchronizers' first stage sees the
+  // falling edge that clears it at once, as the level does in silicon
+  logic rst_n;
   logic hresetn = 1'b0;
 
   always #(CLK_NS / 2) clk = ~clk;
@@ -304,6 +306,7 @@ module reset_x_tb;
 
   // resets, phases and verdict
   initial begin
+    rst_n = 1'b0;
     idle_slots();
     ahb_idle();
     dma_wr_valid = 1'b0;
