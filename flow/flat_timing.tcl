@@ -12,8 +12,9 @@ read_verilog $bank_netlist
 read_verilog $top_netlist
 link_design dmem
 
-# every bank linked to its netlist, every leaf cell to a library cell
-set banks [get_cells u_bank*]
+# every bank linked to its netlist, every leaf cell to a library cell (the banks' clock-pin
+# delay buffers share the banks' prefix)
+set banks [get_cells -filter "ref_name == dmem_bank" u_bank*]
 set bank_names [lsort [lmap bank $banks {get_full_name $bank}]]
 if {$bank_names ne [lmap index {0 1 2 3 4 5 6 7} {string cat u_bank $index}]} {
   error "banks found: $bank_names"
