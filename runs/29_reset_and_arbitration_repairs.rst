@@ -101,9 +101,16 @@ The top's whole sign-off ran on layout 29c at commit ``3dc9a1d``
   missing; the bank's whole sign-off was then run again (below).
 
 The bank's whole sign-off at commit ``a04b354`` passed 28 checks and failed
-gatesim (0 of 24) for the same assertion timing; ``--only gatesim`` at
-commit ``12f5bd9`` passes 24 of 24, and the bank's whole sign-off was
-started again on that commit.
+gatesim (0 of 24) for the same assertion timing. Run again at commit
+``4aa986f`` (``signoff run signoff/dmem_bank.toml -j 6``, 2,200 s beside
+other runs)::
+
+  PASS  slack        54 of 54 items passed, 856 s
+  PASS  gatesim      24 of 24 items passed, 1350 s
+  PASS  mutants      2 of 2 items passed, 1426 s
+  SIGNOFF PASS dmem_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +32.9 ps at SS and hold +15.1 ps at FF, as in run 16.
 
 Own checks
 ----------
@@ -112,6 +119,32 @@ Own checks
 netlists (5 sources at the top, no asynchronous flip-flop in the bank) and
 fails on the top synthesized from commit ``1adef59``, before the repair,
 with 1,176 violations. ``make check-vt-share`` passes (figures above), and
-``check-vt-share-bad`` sees it fail. ``make flat-timing`` cannot run
-without the top's extracted wires. The other own checks of ``make
-signoff`` were not run on layout 29c.
+``check-vt-share-bad`` sees it fail.
+
+The other own checks of ``make signoff``, run one by one on layout 29c:
+
+=========================  ======  ===================================================
+Check                      Result  Note
+=========================  ======  ===================================================
+``check-floorplan``        pass
+``check-floorplan-top``    pass
+``check-scan-bank``        pass
+``check-scan-top``         pass
+``check-scan-inputs``      pass
+``check-reset-x``          FAIL,   ``issue_busy`` unknown at 2.224 ns: the bench set
+                           then    ``rst_n`` low by its declaration, which gives no
+                           pass    falling edge, so the first stage cleared only at
+                                   the first clock edge; driven low at time 0 from
+                                   unknown, the reset acts at the second edge as the
+                                   interface specification states, and all three
+                                   seeds pass (``check-reset-x-bad`` still fails)
+``check-reset-x-netlist``  pass    with the bench as changed
+``check-bist-netlist``     pass
+``flat-timing``            FAIL    first stopped on the banks' clock-pin delay
+                                   buffers, which share the banks' name prefix;
+                                   with the banks found by their cell, it runs and
+                                   fails: no extracted top wires, hold WNS -37.4 ps
+                                   at FF, into the banks -2.4 ps at FF
+                                   (``u_arbiter.dma_data[30]`` to ``u_bank0``),
+                                   without the top's wire delay
+=========================  ======  ===================================================
