@@ -98,7 +98,10 @@ The top's whole sign-off ran on layout 29c at commit ``3dc9a1d``
   output setup -55.6 ps at ``scan_out[20]``, hold -4.5 ps at FF (6 scan
   inputs); electrical: 164 pins over their slew at SS, worst 0.665 ns.
 - power, levels and ir ended in errors because the bank's report was
-  missing; the bank's whole sign-off was then run again (below).
+  missing. After the bank's sign-off below, ``--only levels,power,ir`` at
+  commit ``4aa986f`` passed levels and power (each bank counted with the
+  26.47 mW of its own run), and ir read VDD 2.20% (13.8 mV at ``u_bank7``)
+  and VSS 2.04% (12.8 mV at ``u_bank1``) against 1.8%, as in run 28.
 
 The bank's whole sign-off at commit ``a04b354`` passed 28 checks and failed
 gatesim (0 of 24) for the same assertion timing. Run again at commit
