@@ -36,10 +36,9 @@ setup -22.6 ps at SS after the ECO stage's threshold swaps (run 28).
 
 Three RTL defects were then repaired (design review rows D1 to D3, see RTL
 freeze below) and both levels laid out again (run 29). The bank's netlist
-did not change; its layout was rebuilt identical and its sign-off passes
-every check but one at commit `a04b354` (`SIGNOFF FAIL dmem_bank: 28
-passed; failed: gatesim`), and the gate-level check passes 24 of 24 once the
-RTL assertions wait for the reset (commit `12f5bd9`, `--only gatesim`). The
+did not change; its layout was rebuilt identical, and with the RTL
+assertions waiting for the reset (commit `12f5bd9`) the bank is **signed
+off** again at commit `4aa986f` (`SIGNOFF PASS dmem_bank: 29 passed`). The
 repaired arbitration logic is denser in the arbitration core's box, and the
 top no longer routes cleanly: of five trials the flow keeps the router's
 first call (1,202 markers) and its finishing pass leaves 1,036, which the
@@ -53,7 +52,7 @@ Each figure below names its run, and each run record its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in run 24); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 24, 27 |
+| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in runs 24 and 29); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 24, 29 |
 | Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -114.3 ps at SS in func and bist (696 endpoints, -17.62 ns), output setup -55.6 ps at `scan_out[20]`, hold -4.5 ps at FF (sign-off of run 29's route, not extracted by the flow, so not repaired by the ECO stage); -22.6 ps on run 26's route after the ECO's threshold swaps, before the RTL repairs (run 28) | 29, 28 |
 | Crossings into and out of the banks (flat) | met at SS and FF | not measured on run 29's route, which has no extracted wires; on run 26's route (run 28, func mode) met with both levels' wires: into the banks hold +88.8 ps at FF, setup +17.4 ps at SS, out of them hold +11.4 ps at FF | 28 |
 | Top routing on M1 to M7 | no violation | not met: 1,181 router markers and one open net in the arbitration core's box, 282 judged DRC markers, 130 LVS shorts (sign-off, run 29); 6 on run 26's route before the RTL repairs (run 28); 442 in run 25 | 29, 28, 25 |
