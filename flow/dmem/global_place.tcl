@@ -107,10 +107,21 @@ set core_width [expr {double($core_x2 - $x1) / $dbu}]
 set core_height [expr {$core_area / $arbiter_core_utilization / $core_width}]
 set core_y1 [expr {max($y1, $spine_middle - round($core_height / 2 * $dbu))}]
 set core_y2 [expr {min($y2, $core_y1 + round($core_height * $dbu))}]
-foreach {name box insts} [list arbiter_data [list $x1 $y1 $x2 $y2] $data_insts arbiter_core [list $x1 $core_y1 $core_x2 $core_y2] $core_insts] {
+# The placer weighs each region's density alone, so where two regions overlap their cells
+# can pile up to the sum of both: the data registers take the strip less the core's box.
+set data_boxes [list [list $core_x2 $core_y1 $x2 $core_y2]]
+if {$core_y1 > $y1} {
+  lappend data_boxes [list $x1 $y1 $x2 $core_y1]
+}
+if {$core_y2 < $y2} {
+  lappend data_boxes [list $x1 $core_y2 $x2 $y2]
+}
+foreach {name boxes insts} [list arbiter_data $data_boxes $data_insts arbiter_core [list [list $x1 $core_y1 $core_x2 $core_y2]] $core_insts] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst

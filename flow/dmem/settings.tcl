@@ -42,10 +42,13 @@ set fence_output_cones {dma}
 # The arbitration core (the arbiter's fence less its data registers and their input logic)
 # in a box at the spine's height on the strip's west side: spread over the whole strip, the
 # grant-to-replay loop ran 130 um up and down it four times (run 24). The data registers
-# keep the whole strip, where their slices hold them.
+# keep the rest of the strip, where their slices hold them.
 set arbiter_data_cells {u_arbiter.g_st_data u_arbiter.g_cap_data u_arbiter.dma_data}
+# Every store and DMA bit crosses the spine in the band between the box and the banks, from its
+# south row copy to its north one: with 12 um left clear, some 1,800 nets crossed one cut of the
+# strip and the router left 1,202 violations there (run 30). 20 um took them to 6.
 set arbiter_core_utilization 0.55
-set arbiter_core_clearance 12.0
+set arbiter_core_clearance 20.0
 # each bank's return registers, by name, checked within this distance of the
 # spine and beside the bank, whose read data pins run up its east edge
 set return_cells {u_return.g_bank[%d].}
