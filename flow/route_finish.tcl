@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "route: finishing $checkpoint"
 
 # the markers that the router's passes left are mended where the wires around them allow
-set markers [finish_route]
+set markers [mend_route_markers]
 puts "route: $markers markers left after mending"
 
 check_placement
