@@ -49,53 +49,56 @@ proc cell_places {} {
   }
   return $places
 }
-set pins_before [net_pins]
-set places_before [cell_places]
-
-global_route -start_incremental
-# the ECO may take its own, narrower moves, so that few cells change on the routed layout
-if {[info exists eco_repair_timing_options]} {
-  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_timing_options
-} else {
-  repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
-}
-restore_port_buffers $port_buffer
-if {![info exists eco_repair_hold] || $eco_repair_hold} {
-  repair_hold_inside $hold_margin $hold_cells
-}
-detailed_placement
-check_placement -verbose
-
-# wires of nets whose pins changed or whose cells moved are laid again
 set block [ord::get_db_block]
-set touched {}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
+if {[info exists eco_routed_rounds] && $eco_routed_rounds} {
+  repair_on_routes $eco_setup_margin $hold_margin $hold_cells $detail_route_options
+} else {
+  set pins_before [net_pins]
+  set places_before [cell_places]
+  global_route -start_incremental
+  # the ECO may take its own, narrower moves, so that few cells change on the routed layout
+  if {[info exists eco_repair_timing_options]} {
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_timing_options
+  } else {
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
   }
-}
-dict for {name place} [cell_places] {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    foreach term [[$block findInst $name] getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
+  restore_port_buffers $port_buffer
+  if {![info exists eco_repair_hold] || $eco_repair_hold} {
+    repair_hold_inside $hold_margin $hold_cells
+  }
+  detailed_placement
+  check_placement -verbose
+
+  # wires of nets whose pins changed or whose cells moved are laid again
+  set touched {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name place} [cell_places] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
       }
     }
   }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
-detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1 {*}$detail_route_options
-if {[info exists detail_route_again_options] && [detailed_route_num_drvs] > 0} {
-  puts "eco: [detailed_route_num_drvs] violations left, routing again from these wires"
-  detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1 {*}$detail_route_again_options
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
+  detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1 {*}$detail_route_options
+  if {[info exists detail_route_again_options] && [detailed_route_num_drvs] > 0} {
+    puts "eco: [detailed_route_num_drvs] violations left, routing again from these wires"
+    detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1 {*}$detail_route_again_options
+  }
 }
 check_placement
 global_connect

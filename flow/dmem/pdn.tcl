@@ -55,8 +55,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# banks: their m5 straps meet the m6 straps that cross them
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -halo 0
+# banks: their m5 straps meet the m6 straps that cross them. The halo ends the spine's m5
+# straps short of the banks' edges, since a strap that ran up to a north bank's spine pin
+# on its own track left the router no way onto that pin but a via into the bank's blockage
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -halo $bank_grid_halo
 add_pdn_connect -grid bank -layers {M5 M6}
 
 pdngen

@@ -97,6 +97,8 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 2.16
 set m5_offset 1.0
+# the top's m5 straps stop this far from a bank's edge; rows end 0.54 um from it anyway
+set bank_grid_halo 0.4
 # m6 pairs about every 10.9 um: the grid stage stretches the pitch to put a
 # pair across the middle of each bank row, where the sign-off's solver feeds each
 # of the bank's m5 straps. M7 at its widest, 0.64 um, every 10.8 um: every 5.4 um
@@ -180,14 +182,14 @@ set hold_padding missed_only
 # mend them within its cap of buffers, and was taken back whole, in run 19 and in every
 # trial of run 21 (with sizing, with buffering alone, with hold repaired first)
 set route_repair_setup 0
-# On the routed layout, threshold swaps only, which keep every cell's place and size: a repair
-# that also buffered and moved cells touched 4,690 nets, which the router could not lay again
-# (run 26), and sizing alone still left 30 violations. Hold is repaired before routing and is
-# not padded here, since its buffers would move cells in the arbitration core's box. On run
-# 26's route the swaps took setup from -132.7 to -45.0 ps and the route kept its 6 violations (run 28).
-set eco_repair_timing_options {-sequence {vt_swap}}
-set eco_setup_margin 10
-set eco_repair_hold 0
+# On the routed layout, repair in rounds of the layout tool's own, each routed and extracted
+# again and taken back if it leaves the route or the timing worse, setup and hold together.
+# A single repair that buffered and moved cells had touched 4,690 nets, which the router could
+# not lay again (run 26), so threshold swaps alone served until the route was clean; on run
+# 30's route they took setup from -50.6 to -49.0 ps, and the rounds from -58.0 to -0.1 ps with
+# hold at +5.2 ps on a trial route of the same flow (run 30).
+set eco_routed_rounds 1
+set eco_setup_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
