@@ -311,6 +311,24 @@ clock tree built.
      - tightest global-route edge 145%
      - 1,181 router markers and one open (sign-off); 282 judged DRC markers, 130 LVS shorts
      - 66,134 cells in the final netlist, 8.2% SLVT; 2,033 hold buffers
+   * - 30 top routed clean
+     - bank
+     - sign-off, layout rebuilt identical
+     - +32.9 (sign-off, as run 16)
+     - 0
+     - +15.1 (sign-off)
+     - n/a
+     - 0 router violations
+     - 27,183 cells in the final netlist, 12.0% SLVT
+   * - 30 top routed clean
+     - top
+     - sign-off of layout 30g (eight trials)
+     - +8.7 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - tightest global-route area 136%
+     - 0 router violations; DRC, LVS and routing pass (sign-off)
+     - 65,395 cells in the final netlist, 14.4% SLVT; 2,374 hold buffers
 
 Records
 -------
@@ -368,3 +386,7 @@ Records
 - ``29_reset_and_arbitration_repairs.rst``: both levels laid out after the
   arbitration and reset repairs, five top trials, the route kept from the
   router's first call and finished, and the sign-off of both levels.
+- ``30_top_route_closed.rst``: the west strip's crossing and the overlapping
+  regions behind run 29's violations, the arbitration core's box 20 um clear
+  of the banks, the spine's M5 straps short of the banks, the ECO stage's
+  rounds on the route, and the sign-off of both levels.

@@ -6,20 +6,20 @@ dmem,bench_issue_hold_cycles,0
 dmem,bench_load_latency_max,6
 dmem,bench_load_latency_min,6
 dmem,bench_replay_latency_min,7
-dmem,cell_area_um2,14569.8
-dmem,core_area_um2,131210
-dmem,die_area_um2,132977
-dmem,excepted_endpoints,8468
-dmem,exceptions,29
-dmem,hold_slack_ns,-0.002564
+dmem,cell_area_um2,9713.27
+dmem,core_area_um2,130836
+dmem,die_area_um2,132799
+dmem,excepted_endpoints,1740
+dmem,exceptions,31
+dmem,hold_slack_ns,0.004313
 dmem,load_latency_spread,0
 dmem,max_delays_ns,14.444
 dmem,period_ns,1.111
-dmem,power_mw,262.623
-dmem,setup_slack_ns,-0.087446
-dmem,synth_cells,41760
-dmem,timed_endpoints,97677
-dmem,wire_length_um,2.65003e+06
+dmem,power_mw,244.339
+dmem,setup_slack_ns,0.008712
+dmem,synth_cells,41733
+dmem,timed_endpoints,97587
+dmem,wire_length_um,2.51022e+06
 dmem_bank,bench_accesses_per_cycle,3
 dmem_bank,bench_busy_set_latency,1
 dmem_bank,bench_dma_lines_per_cycle,1
