@@ -308,14 +308,15 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
        them where the arbiter's cells stand densest, so a lower placement
        density cannot remove the router's last violations.
      - serious
-     - Not fixed. With the crossing at a third of the vertical tracks the
-       strip would need about 63 um, and the die about 389 um of width, which
-       the outline frozen at RTL freeze does not allow. The router's count
-       stays an open item with this cause. The arbitration core's own box
-       leaves the strip's 12 um beside the banks to the copies and the
-       crossing, and took the router's count from 2,579 to 442 (run 25).
-     - routes of runs 23 (1,362 violations, all in the strip), 24 (2,579)
-       and 25 (442)
+     - Fixed in the floorplan, within the frozen outline. The arbitration
+       core has its own box at the spine's height, which leaves the strip's
+       20 um beside the banks to the copies and the crossing, and the data
+       registers take the strip less the box. With 12 um left clear the
+       router's count was 442 (run 25) and 1,202 on the repaired RTL (run
+       29); with 20 um the route closes (run 30).
+     - routes of runs 23 (1,362 violations, all in the strip), 24 (2,579),
+       25 (442), 29 (1,202) and 30 (none); the top's sign-off routing check
+       (run 30)
    * - P2
      - The DMA return from bank 6's outermost read data pin runs some 312 um
        down its channel to the south lanes, three 81 um hops west and 72 um
@@ -323,13 +324,15 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
        the Manhattan distance between those ends is hardly shorter, so no
        placement closes its setup (-250 to -320 ps on global routes).
      - serious
-     - Not fixed. A register stage after the merge of column 2 would answer
+     - Not changed in the RTL. A register stage after the merge of column 2 would answer
        DMA reads from columns 2 and 3 one cycle later, which keeps their
        order since DMA reads are granted at least two cycles apart, but it
        changes the DMA read latency, so it needs the interface
-       specification, the reference model and the testbench changed. The
-       top's setup stays an open item with this cause.
-     - timing of runs 23 and 24
+       specification, the reference model and the testbench changed.
+       Drivers after the merge gates and the ECO stage's rounds on the route
+       close it without that stage: the top's sign-off meets setup by
+       8.7 ps at SS (run 30).
+     - timing of runs 23 and 24; the top's sign-off (run 30)
    * - P3
      - A return register held at a read data pin 124 um from the spine edge
        stands 129.94 um from the spine's middle. Held cells were snapped down

@@ -119,16 +119,14 @@ written against constraints with the clocks and the 5% derates only, so the
 surrounding design gives drivers, loads and port delays; the derates reach
 only the setup and hold arcs of a view, and the surrounding design must
 derate its clock-to-output arcs itself. ASAP7 has one set of extraction
-rules, so the three SPEF files of a level describe the same wires. The
-top's route leaves router violations that extraction refuses, so the top
-has no SPEF and no Liberty view yet, and ``make views`` fails there.
+rules, so the three SPEF files of a level describe the same wires.
 
 Not checked
 -----------
 
-- The top is not signed off; its open items are in ``signoff/pending``.
-- Timing across the banks' boundaries with the top's wires (flat timing), since
-  the top cannot be extracted.
+- The top is not signed off: its static IR drop at the worst bank misses the
+  top's share, as ``signoff/pending`` states. Every other check of its
+  sign-off passes.
 - Timing of the SRAM models, which have a typical view only and carry a 10%
   derate instead; every slack through them is an estimate.
 - Scan shift and BIST on the final netlists run without delays (zero-delay

@@ -630,22 +630,24 @@ cells into the west strip and the global routes after repair overflowed more.
 
 The west strip carries the one crossing between the rows that the buses
 need. Every store and DMA write bit runs from its south copy's height to its
-north copy's, some 1,120 wires across the spine's height (run 23), where the
-arbiter's cells stand densest. The top is therefore placed at a density of
-0.45. The router's remaining violations lay there, in the strip from 20 to
-47 um and from 120 to 180 um (run 23).
+north copy's, some 1,120 wires across the spine's height (run 23). On the
+placement of run 29, 1,842 nets crossed the strip 32 um south of the spine,
+778 of them with every pin in the band between the arbitration core's box
+and the banks, whose three vertical layers have about 770 tracks in 12 um
+before straps and reserves. The top is placed at a density of 0.45.
 
 Spread over the whole strip, the arbiter put its grant-to-replay loop
 through some 130 um of the strip's height four times, and that loop missed
 setup by 171.5 ps (run 24). The arbitration core, which is the arbiter's
 fence less the data registers of edges 0 and 1 and the logic that feeds
-only them, therefore has a box of its own, sized for 0.55 utilization
-(3,037 um2 in 28.7 x 192.3 um) and centred on the spine, on the strip's west
-side with 12 um left clear beside the banks. The data registers keep the
-whole strip, where the bit slices hold the copies. On the global routes
-setup went from -339.6 to -127.9 ps and the overflow from 3,001 to 1,909
-tracks before repair, and the router's count fell from 2,579 to 442, which
-now lie inside the box at the spine's height (run 25).
+only them, therefore has a box of its own, sized for 0.55 utilization and
+centred on the spine, on the strip's west side with 20 um left clear beside
+the banks (3,041 um2 in 20.7 x 266.9 um). The data registers take the rest
+of the strip, where the bit slices hold the copies. The placer weighs each
+region's density alone, so a data region over the whole strip let the slot
+capture registers pile onto the core's cells at up to 115% (run 30). With
+the box 12 um clear of the banks the router left 1,202 violations in the
+band and the box south of the spine, and with 20 um it closes (run 30).
 
 Legalization moves the return registers only a little, but the wire length
 pass after it can carry one far along the spine (35.4 um in run 24), so the
@@ -687,7 +689,12 @@ nodes at 1x (run 17). The grid follows from that feed:
   the banks' drop, but M7 is the only vertical signal layer over the banks,
   and the router then stopped with 12,304 violations, and with the closer
   straps over the banks alone with 7,976, against 3,549 on the grid of run 21
-  (run 22).
+  (run 22). On run 30's placement, which routes clean with M7 every 10.8 um,
+  M7 every 5.4 um left 736 violations after eleven passes.
+- The top's M5 straps end 0.4 um short of the banks (the bank grid's halo),
+  where no row stands. A strap that ran to within 0.11 um of a north bank's
+  spine pin on the pin's own track left the router only a via whose
+  enclosure reached into the bank's blockage, six shorts in runs 26 and 30.
 - M8 and M9 carry power only. Straps wider than 1 um need 1 um beside a long
   run, which the 2.0 um straps of run 15 broke, so they are 0.48 um straps
   every 1.08 um for each net, which the kit spaces by 0.04 um.
@@ -699,7 +706,11 @@ M7 every 10.8 um, and 9.47 mV (1.50%) and 8.54 mV (1.36%) with M7 every
 5.4 um, from the banks' current alone; the top's cells add about 0.25 mV
 there. Moving an M6 pair onto the row middles was worth about 9 mV at the
 south banks. The grid as built therefore still misses the 1.8% by some
-0.4% at 1x, and the drop that is left lies in M7.
+0.4% at 1x, and the drop that is left lies in M7. The sign-off feeds a bank's
+whole current at the middle of its middle strap, up to 5 um along the M6 pair
+from the nearest M7 strap of that net, and an M7 pair beside that strap took
+the sign-off's figure from 2.24% to 0.67% (VDD) in a trial that is not yet in
+the flow (run 30).
 
 The top's map (``make ir-map-top``) runs in OpenROAD on the stage's DEF, with
 the sign-off's feed of the banks' pins, and read every bank node of run 15
@@ -759,10 +770,9 @@ some 25 ps before the top's (run 26), and with four registers in five inside
 the banks that pulls the mean arrival of all registers, to which flat timing
 refers the slot ports' budgets, below the capture registers. A buffer in
 front of each bank's clock pin after the tree brought the banks' registers
-to the top's mean on the global routes (run 27), but it was routed only
-together with the deeper bank pins, whose route failed, so it is not in the
-flow yet. ``hclk`` drives only the AHB slave and its
-synchronizers at the south end of the west strip.
+to the top's mean on the global routes (run 27), and the clock tree stage
+adds it (one ``BUFx4`` at each bank in run 30). ``hclk`` drives only the
+AHB slave and its synchronizers at the south end of the west strip.
 
 Port budgets count from the register at the mean clock arrival, and a port's
 reference register and the register that captures the port share the tree
@@ -809,14 +819,15 @@ to take 4 to 6 ps from a block's hold.
 
 The repair is taken back when its route leaves more violations than the
 route it started from, or cannot be extracted, and the routed layout then
-passes on with its own extraction. At the top the repair on run 26's route
-moved the cells of 4,690 nets and their new wires left 16,304 violations, so
-the top's ECO stage repairs setup by threshold swaps alone, which keep each
-cell's place and size, and aims at 10 ps. It pads no hold, which the earlier
-stages repair, since hold buffers would move cells in the arbitration core's
-box. On run 26's route the swaps of 31 cells took setup on the flow's
-extraction from -132.7 to -45.0 ps, and the route kept its 6 violations
-(run 28). The ECO's route gets the same second call as the route stage.
+passes on with its own extraction. At the top a single repair on run 26's
+route moved the cells of 4,690 nets and their new wires left 16,304
+violations. The top's ECO stage therefore repairs in rounds, each of a few
+cells near one another, routed and extracted again and undone when it leaves
+the route or the timing worse, and aims at 20 ps of setup and 5 ps of hold.
+On run 30's route three rounds took setup on the flow's extraction from
+-50.6 to +24.5 ps and hold from -9.6 to +5.0 ps, with the route still clean.
+The bank's ECO stage makes one repair of setup and hold and routes the
+touched nets again.
 
 A larger setup margin at the tree stage was tried against the 130 ps that
 the arbitration core loses from the tree's estimates to the extracted route.
@@ -826,7 +837,7 @@ filled the arbitration core's box and the router left 2,070 violations there
 
 The top's router gets a second call of eight passes from the first call's
 wires when violations are left, which took run 25's route from 442
-violations to 6 (run 26).
+violations to 6 (run 26). Run 30's route closes in the first call.
 
 Verification
 ------------

@@ -7,7 +7,7 @@ stalls, a DMA port and AHB-Lite registers for BIST, ECC and statistics. It is
 built in ASAP7 at 900 MHz in two levels: the bank partition `dmem_bank`,
 placed eight times, and the top `dmem`.
 
-![Routed top of run 29 (trial 29c, flow of commit 3dc9a1d)](runs/dmem_routed_run29.png)
+![Routed top of run 30 (layout 30g, flow of commit 9e68fb9)](runs/dmem_routed_run30.png)
 
 **Release 1.0 is commit `4c0f531`.** One `make signoff` from a clean
 checkout of it rebuilt both levels and ran the sign-off on each (run 19): the
@@ -35,27 +35,27 @@ route had 6 router violations and passed LVS, DRC and parasitics, with
 setup -22.6 ps at SS after the ECO stage's threshold swaps (run 28).
 
 Three RTL defects were then repaired (design review rows D1 to D3, see RTL
-freeze below) and both levels laid out again (run 29). The bank's netlist
-did not change; its layout was rebuilt identical, and with the RTL
-assertions waiting for the reset (commit `12f5bd9`) the bank is **signed
-off** again at commit `4aa986f` (`SIGNOFF PASS dmem_bank: 29 passed`). The
-repaired arbitration logic is denser in the arbitration core's box, and the
-top no longer routes cleanly: of five trials the flow keeps the router's
-first call (1,202 markers) and its finishing pass leaves 1,036, which the
-sign-off counts as 1,181 markers and one open net, with 282 judged DRC
-markers and 130 LVS shorts, all in the core's box. The flow cannot extract
-that route, so the ECO stage repaired nothing; the sign-off reads setup
--114.3 ps at SS and hold -4.5 ps at FF. The top is **not signed off**.
+freeze below) and both levels laid out again (runs 29 and 30). The bank's
+netlist did not change and its layout is the same. It is **signed off** at
+commit `9e68fb9` (`SIGNOFF PASS dmem_bank: 29 passed`). On the repaired RTL
+the top first routed with 1,036 markers in the west strip (run 29). With the
+arbitration core's box 20 um clear of the banks, the data registers placed
+around the box and the spine's M5 straps ending short of the banks, the top
+routes with no violation, and the ECO stage's repair in rounds on the route
+meets setup and hold (run 30). The top's whole sign-off at commit `7385896`
+reads `SIGNOFF OPEN dmem: 28 passed; open: ir`, so the top is **not signed
+off**: every check passes but the static IR drop, 2.20% (VDD) and 2.03% (VSS)
+at 1x against 1.8%.
 Each figure below names its run, and each run record its commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in runs 24 and 29); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 24, 29 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | not met: setup -114.3 ps at SS in func and bist (696 endpoints, -17.62 ns), output setup -55.6 ps at `scan_out[20]`, hold -4.5 ps at FF (sign-off of run 29's route, not extracted by the flow, so not repaired by the ECO stage); -22.6 ps on run 26's route after the ECO's threshold swaps, before the RTL repairs (run 28) | 29, 28 |
-| Crossings into and out of the banks (flat) | met at SS and FF | not measured on run 29's route, which has no extracted wires; on run 26's route (run 28, func mode) met with both levels' wires: into the banks hold +88.8 ps at FF, setup +17.4 ps at SS, out of them hold +11.4 ps at FF | 28 |
-| Top routing on M1 to M7 | no violation | not met: 1,181 router markers and one open net in the arbitration core's box, 282 judged DRC markers, 130 LVS shorts (sign-off, run 29); 6 on run 26's route before the RTL repairs (run 28); 442 in run 25 | 29, 28, 25 |
+| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in runs 24, 29 and 30); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 30 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | met: setup +8.7 ps at SS and hold +4.3 ps at FF in every mode (sign-off, run 30); -114.3 ps in run 29, whose route the flow could not extract | 30 |
+| Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires (`make flat-timing`, every mode): into the banks setup +29.3 ps at SS and hold +69.0 ps at FF, out of them setup +115.6 ps at SS and hold +11.4 ps at FF | 30 |
+| Top routing on M1 to M7 | no violation | met: no router violation, and the sign-off's routing, DRC, LVS and parasitics checks pass (run 30); 1,181 router markers and one open in run 29 | 30, 29 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -63,11 +63,11 @@ Each figure below names its run, and each run record its commit.
 | Utilization in the partitions | 52% | bank 54.6% placed | 10 |
 | Outline | near square | 365.90 x 363.42 um (aspect 0.993) | 12 |
 | Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 12 |
-| SLVT share | 25% at most, every level | final netlists (`make check-vt-share`): bank 12.0% (3,273 of 27,183 cells), top 8.2% (5,433 of 66,134 cells, banks and SRAMs not counted) | 29 |
-| Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.2%, bank 97.5% and 97.3% | 16, 17 |
+| SLVT share | 25% at most, every level | final netlists (`make check-vt-share`): bank 12.0% (3,273 of 27,183 cells), top 14.4% (9,435 of 65,395 cells, banks and SRAMs not counted) | 30 |
+| Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.7%, bank 97.5% and 97.3% | 30 |
 | Bank cells | 18,000 planned | 16,803 | 16 |
-| Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,768 | 11 |
-| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off); top 2.20% VDD at u_bank7 and 2.04% VSS at u_bank1 at 1x on the grid with an M6 pair across each bank row's middle, against 1.8% (not met, sign-off, run 28); 2.26% in run 22; 3.73% on the old grid (run 17) | 16, 17, 22, 28 |
+| Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,733 | 30 |
+| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off, run 30); top 2.20% (VDD, 13.9 mV at u_bank7) and 2.03% (VSS, 12.8 mV at u_bank1) against 1.8% at 1x (not met, sign-off, run 30); 2.20% and 2.04% in run 28; 3.73% on the old grid (run 17) | 30, 28, 17 |
 
 The bench figures come from the sign-off command's bench check, which runs
 the workload on the RTL. The run records are in [runs/](runs/runs.rst).
@@ -98,7 +98,9 @@ or a failing test. These were made:
   netlists are unchanged.
 
 No ECO patch of an earlier layout is kept apart from the flow: the ECO
-stage (`flow/eco.tcl`) runs on every route.
+stage (`flow/eco.tcl`) runs on every route. Up to commit `c4fd999` the top's
+ECO stage swapped thresholds alone (run 28); from commit `9e68fb9` it repairs
+in rounds on the route (run 30).
 
 ## Build and test
 
@@ -159,10 +161,9 @@ input (`check-floorplan-bad`, `check-constraints-bad`, `flat-summary-bad`,
 | Liberty | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | the final layout with that corner's SPEF against `constraints/LEVEL_view.sdc` (clocks and derates only), a session per corner; the top's through the banks' views of the same corner |
 | SDC | `LEVEL_func.sdc`, `LEVEL_bist.sdc`, `LEVEL_shift.sdc` | each mode's constraints with the clocks propagated and the port budgets resolved to their reference registers |
 
-The bank's views are complete (run 16, rebuilt identical in run 29). The
-top's SPEF and Liberty views were written from run 26's route (run 28); on
-run 29's route the flow writes none, since its shorts stop the extraction,
-and the other views come from a layout that is not signed off. Every figure that rests on the SRAMs' typical-only models (their delays,
+Both levels' views are written from the layouts of run 30: the bank's as in
+run 16, and the top's from a layout whose sign-off is open on its IR drop.
+Every figure that rests on the SRAMs' typical-only models (their delays,
 with a 10% derate, and their access power in the IR figures) is an estimate.
 
 ## Documents
@@ -179,32 +180,16 @@ with a 10% derate, and their access power in the IR figures) is an estimate.
 `signoff/pending` lists every check that is not met, with its figure and
 cause. In short:
 
-- The top does not route cleanly on run 29's layout: 1,181 router markers
-  and one open net in the arbitration core's box, which also carry the DRC
-  markers, the LVS shorts and the net without parasitics. The repaired
-  arbitration logic fills the box more than run 26's did, which routed with
-  6 violations; neither a larger box at lower density nor padding of the
-  core's cells helped (run 29).
-- Setup -114.3 ps at SS and hold -4.5 ps at FF, on a route that the flow
-  could not extract, so that the ECO stage had nothing to repair with.
-- Slew: 164 pins over their limit at SS, worst 0.665 ns (run 29).
-- IR drop: 2.20% (VDD) and 2.04% (VSS) at the worst bank at 1x against 1.8%
-  (run 28); the grid has not changed since.
-- Flat timing needs the top's extracted wires, which run 29's route lacks.
-- The top's record (`runs/signoff.csv`) keeps run 13's figures, since each
-  layout moves them until the top closes.
+- IR drop: 2.20% (VDD) and 2.03% (VSS) at the worst bank at 1x against 1.8%
+  (run 30). The sign-off feeds each bank's whole current at the middle of its
+  middle M5 strap, and the top's nearest M7 strap of that net stands up to
+  5 um away along the M6 pair. An M7 pair beside each bank's middle strap read
+  0.67% and 0.58% at the sign-off's IR check (trial 30i), and a flow with that
+  pair (trial 30j) routed clean and passed every check of its sign-off that had
+  ended when this record was written, but its flat timing missed setup by
+  19.5 ps at SS in the BIST mode, and it is not in the flow yet (run 30).
 - What the testbench does not check is listed in [tb/README.rst](tb/README.rst).
-
-Each pending row and its best figure:
 
 | Row | Best figure | Run |
 |---|---|---|
-| `dmem:routing` | 1,181 markers and one open on the repaired RTL (run 29); 6 router violations on run 26's route before the repairs (run 28) | 29, 28 |
-| `dmem:drc` | 282 judged markers (run 29); passed on run 26's route (run 28) | 29, 28 |
-| `dmem:lvs` | 130 shorts, one open (run 29); passed on run 26's route (run 28) | 29, 28 |
-| `dmem:parasitics` | one open net (run 29); passed on run 26's route (run 28) | 29, 28 |
-| `dmem:slack` | -114.3 ps on 696 endpoints (run 29); -22.6 ps on run 26's route after the threshold swaps (run 28) | 29, 28 |
-| `dmem:electrical` | 164 pins over their slew at SS (run 29); 101 on run 26's route (run 28) | 29, 28 |
-| `dmem:ir` | 2.20% VDD and 2.04% VSS at the worst bank at 1x on the grid as built (run 28); 3.73% and 3.69% on the old grid | 28, 17 |
-| `dmem:record` | runs/signoff.csv keeps run 13's figures of the top | 19 |
-| `flat_timing` | no extracted top wires on run 29's route; on run 26's route the crossings met and the top's own paths missed (run 28) | 29, 28 |
+| `dmem:ir` | 2.20% and 2.03% at the worst bank at 1x on the grid as built (run 30); 3.73% and 3.69% on the old grid | 30, 17 |
