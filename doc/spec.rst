@@ -420,7 +420,17 @@ the first stage. The clear empties the first stage at once, so every fall of
 ``rst_n``, however short, gives the logic one reset edge at least, and every
 flip-flop of the core and the banks takes it at the same edge, whatever the
 skew of the reset tree. That flip-flop and the second stage rise together at
-the release. The AHB slave's reset is ``hresetn`` with its assertion held to
+the release.
+
+The gating is the AND of ``rst_n``, the first stage and the second stage.
+A pulse that falls after one edge and rises before the next leaves the
+second stage high until that next edge, although the first stage is already
+empty and the logic takes the reset only at the edge after it. The first
+stage keeps the ports closed through that cycle, and the second stage keeps
+them closed through the edge at which the first stage may settle after the
+release, so that its metastability never reaches a port. The synchronizers
+on ``hclk`` drive no gating. Their logic resets follow the second stage
+alone. The AHB slave's reset is ``hresetn`` with its assertion held to
 the next ``hclk`` edge by a flip-flop, and its release taken at once. In the
 one ``hclk`` cycle after a release that flip-flop is still low, so an
 ``hresetn`` that falls again within it reaches the slave at once. Every

@@ -25,8 +25,11 @@ module dmem_reset_sync (
     sync <= meta;
   end
 
-  // only the port gating follows the raw reset at once; scan test drives it from the pin
-  assign gate_n = test_mode ? raw_rst_n : (raw_rst_n & sync);
+  // Only the port gating follows the raw reset at once, and it also waits for the first stage:
+  // a pulse that rises again before the next edge has cleared that stage while the second still
+  // holds 1, and the logic takes the reset only one edge later. The second stage masks the first
+  // while it may settle after the release. Scan test drives the gating from the pin.
+  assign gate_n = test_mode ? raw_rst_n : (raw_rst_n & meta & sync);
   assign rst_n = sync;
 
 endmodule
