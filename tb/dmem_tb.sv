@@ -1740,10 +1740,15 @@ module dmem_tb;
     u_ahb.expect_read(REG_ECC_CORR, 32'h1, '1);
     u_ahb.expect_read(REG_ECC_LAST, last_of(1'b0, 1, marked), LAST_MASK);
 
-    reset_in_traffic(archive, 1'b0, period_ns * 0.6, 1'b1);
-    reset_in_traffic(archive, 1'b0, period_ns * 0.1, 1'b0);
-    reset_in_traffic(archive, 1'b0, period_ns * 0.85, 1'b0);
-    reset_in_traffic(archive, 1'b1, HCLK_NS - EDGE_MARGIN_NS, 1'b0);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.6, 1'b1, 0.0);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.1, 1'b0, 0.0);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.85, 1'b0, 0.0);
+    reset_in_traffic(archive, 1'b1, HCLK_NS - EDGE_MARGIN_NS, 1'b0, 0.0);
+
+    // pulses that rise again before the next clk edge
+    reset_in_traffic(archive, 1'b0, 0.112, 1'b0, period_ns - 0.112 - 0.191);
+    reset_in_traffic(archive, 1'b0, period_ns * 0.45, 1'b0, 0.020);
+    reset_in_traffic(archive, 1'b0, EDGE_MARGIN_NS, 1'b0, period_ns - EDGE_MARGIN_NS - 0.110);
     reset_behind_partial(1'b0);
     reset_behind_partial(1'b1);
   endtask
@@ -1794,9 +1799,10 @@ module dmem_tb;
     check_counters();
   endtask
 
-  // rst_n falls at a time after a clk or hclk edge, with traffic and queues busy
+  // rst_n falls at a time after a clk or hclk edge, with traffic and queues busy, and is held for ten cycles
+  // or, with pulse_ns above zero, rises again after that time
   task automatic reset_in_traffic(input logic [10:0] archive [$], input bit hclk_aligned, input real fall_ns,
-                                  input bit ahb_checks);
+                                  input bit ahb_checks, input real pulse_ns);
     traffic_t cfg = mixed_traffic();
     logic [31:0] data;
     int resp;
@@ -1812,34 +1818,47 @@ module dmem_tb;
     end
     if (hclk_aligned) @(posedge hclk);
     else @(posedge clk);
-    #(fall_ns);
-    rst_n = 1'b0;
-    stop_traffic();
-    if (ahb_checks) begin
-      wait_background();
-      if (background_resp == AHB_OKAY && background_data != ID_VALUE)
-        failure($sformatf("AHB read in flight at the core reset returned 0x%08h with OKAY", background_data));
-      if (background_resp != AHB_OKAY && background_resp != AHB_ERROR)
-        failure("AHB read in flight at the core reset was not answered");
-      u_ahb.read(REG_ID, data, resp);
-      if (resp != AHB_ERROR) failure($sformatf("AHB read during the core reset: response %0d, expected ERROR", resp));
-      u_ahb.write(REG_ECC_INJECT, 32'h0000_0001, resp);
-      if (resp != AHB_ERROR) failure($sformatf("AHB write during the core reset: response %0d, expected ERROR", resp));
+
+    // The generator is told to stop before a pulse, so that it leaves the ports at its next drive point, a
+    // quarter period after this edge, and cannot overwrite the packet presented after the rise.
+    if (pulse_ns > 0.0) begin
+      traffic_stop = 1'b1;
+      #(fall_ns);
+      rst_n = 1'b0;
+      #(pulse_ns);
+      rst_n = 1'b1;
+      wait (!traffic_running);
+      traffic_stop = 1'b0;
+    end else begin
+      #(fall_ns);
+      rst_n = 1'b0;
+      stop_traffic();
+      if (ahb_checks) begin
+        wait_background();
+        if (background_resp == AHB_OKAY && background_data != ID_VALUE)
+          failure($sformatf("AHB read in flight at the core reset returned 0x%08h with OKAY", background_data));
+        if (background_resp != AHB_OKAY && background_resp != AHB_ERROR)
+          failure("AHB read in flight at the core reset was not answered");
+        u_ahb.read(REG_ID, data, resp);
+        if (resp != AHB_ERROR) failure($sformatf("AHB read during the core reset: response %0d, expected ERROR", resp));
+        u_ahb.write(REG_ECC_INJECT, 32'h0000_0001, resp);
+        if (resp != AHB_ERROR) failure($sformatf("AHB write during the core reset: response %0d, expected ERROR", resp));
+      end
+      cycles(10);
+      @(posedge clk);
+      #(period_ns / 2.0);
+      rst_n = 1'b1;
+      if (ahb_checks) begin
+        fork
+          begin
+            repeat (2) @(posedge hclk);
+            background_access(1'b0, REG_ID, 32'h0);
+          end
+        join_none
+      end
     end
-    cycles(10);
 
     // first packet and DMA transfers presented from the release on
-    @(posedge clk);
-    #(period_ns / 2.0);
-    rst_n = 1'b1;
-    if (ahb_checks) begin
-      fork
-        begin
-          repeat (2) @(posedge hclk);
-          background_access(1'b0, REG_ID, 32'h0);
-        end
-      join_none
-    end
     drive_slot(0, load_op(archive[1], 1));
     drive_slot(1, store_op(bank_lines[3][0], ALL_BYTES, rand_line()));
     drive_slot(2, load_op(archive[5], 2));
@@ -1859,6 +1878,10 @@ module dmem_tb;
       failure($sformatf("after rst_n rose before edge %0d the packet was accepted at edge %0d, the DMA write at %0d and the DMA read at %0d",
                         u_check.release_edge, u_check.first_slot_accept, u_check.first_wr_accept,
                         u_check.first_rd_accept));
+    if (pulse_ns > 0.0)
+      $display("rst_n low for %0.3f ns from %0.3f ns after edge %0d: packet, DMA write and DMA read accepted at edges %0d, %0d and %0d, with E1 at %0d",
+               pulse_ns, fall_ns, u_check.reset_fall_edge, u_check.first_slot_accept, u_check.first_wr_accept,
+               u_check.first_rd_accept, u_check.release_edge);
     for (int b = 0; b < 8; b++) issue_packet(load_op(archive[b], 10 + b), NO_OP, NO_OP, capture);
     drain();
     if (ahb_checks) begin

@@ -414,6 +414,13 @@ module dmem_tb_check (
                         when, issue_hold, dma_wr_ready, dma_rd_ready, ret_valid, dma_rsp_valid));
   endfunction
 
+  // an access taken while the ports must be gated counts as the first one after the release
+  function automatic void note_gated_accepts();
+    if (slot_valid != '0 && !issue_hold && first_slot_accept < 0) first_slot_accept = edge_index;
+    if (dma_wr_valid && dma_wr_ready && first_wr_accept < 0) first_wr_accept = edge_index;
+    if (dma_rd_valid && dma_rd_ready && first_rd_accept < 0) first_rd_accept = edge_index;
+  endfunction
+
   function automatic void check_returns();
     logic [2:0]  winner_ports = '0;
     logic [63:0] tags_seen = '0;
@@ -682,6 +689,7 @@ module dmem_tb_check (
       if (quiet_run >= DRAIN_CYCLES) drained_edge = edge_index - DRAIN_CYCLES;
     end else begin
       check_busy();
+      if (armed) note_gated_accepts();
     end
 
     if (rst_n && reset_active && release_edge >= 0 && edge_index >= release_edge + 1) begin
@@ -729,6 +737,8 @@ module dmem_tb_check (
   always @(posedge rst_n) begin
     release_time = $realtime;
     release_seen = 1'b1;
+    #0.002;
+    if (armed && reset_active) check_gating("right after rst_n rose");
   end
 
 endmodule
