@@ -15,7 +15,8 @@ in two bands, was reviewed the same way, given the requirements, the
 floorplan section and the integration note (P1 to P6). Three defects found in the
 RTL after the layout (D1 to D3) changed the arbitration order and the
 resets, and that change had the same review, given the requirements and
-the specification (N1 to N5). The table gives each failing case, its
+the specification (N1 to N5). A fourth defect (D4) came in with the repair
+of D3. The table gives each failing case, its
 severity, the fix that the specification now holds (or the reason for none),
 and the test or run that covers it. Test names are runs of the top-level
 testbench (``+test=NAME``) or directed cases in ``tests/cases``.
@@ -419,8 +420,8 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
      - The logic's flip-flop is the synchronizer's second stage and samples
        the first, which the clear empties at once, so every fall of
        ``rst_n`` gives one reset edge. The design specification states it.
-     - ``core_reset`` run (a reset 3 ps before an edge); the short pulse itself
-       is not simulated
+     - ``core_reset`` run (a reset 3 ps before an edge, and three pulses
+       that rise again before the next edge, see D4)
    * - N2
      - A slot load lost its bank to a queue head drained ahead of an aged read
        or the replay head, a case that the interface specification's list of
@@ -458,3 +459,18 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
        specification states it. The core's reset has no such cycle, since its
        second stage is a flip-flop.
      - by reasoning only, not simulated
+   * - D4
+     - ``rst_n`` falls 112 ps after edge E0 and rises 191 ps before E1, in
+       mid-traffic. The port gating was ``rst_n`` AND the synchronizer's
+       second stage, which held 1 until E1, so the ports opened again as
+       ``rst_n`` rose. A packet, a DMA write and a DMA read were taken at E1,
+       and the logic's reset at E2 dropped them.
+     - serious
+     - The gating is ``rst_n`` AND both stages, so the empty first stage
+       keeps the ports closed until the release after E2. The design
+       specification states it. No other gating follows a raw reset, and the
+       synchronizers on ``hclk`` drive none.
+     - ``core_reset`` run: pulses of 0.808 ns, 20 ps and 0.998 ns between two
+       edges, the ports gated at every edge and 2 ps after each rise, the
+       first transfers taken exactly at E1 + 2 (it fails on the RTL before the
+       repair, commit ``b746ae4``)

@@ -559,6 +559,9 @@ If ``rst_n`` rises at least 100 ps before a ``clk`` edge E1, the first packet
 and the first DMA write or read can be accepted at the third edge after it,
 E1 + 2: ``issue_hold`` is low and the DMA readies are high in the cycle
 before E1 + 2. If the setup is not met, everything happens one cycle later.
+This also holds for a pulse that falls after one edge and rises before the
+next, with no edge while ``rst_n`` is low: the next edge is E1, the logic
+takes the reset at E1 + 1, and nothing is accepted before E1 + 2.
 
 During a core reset an AHB access receives an ERROR response. An AHB access
 that is in flight when the core reset begins either completes with its full
