@@ -5,6 +5,18 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "route: finishing $checkpoint"
 
+# one more call from the kept wires where they still have violations
+set drc_report $results/reports/route_drc.rpt
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "route: $violations violations in the kept route"
+if {$violations > 0 && [info exists detail_route_finish_options]} {
+  file copy -force $drc_report $results/reports/route_drc_kept.rpt
+  detailed_route -output_drc $drc_report -verbose 1 {*}$detail_route_finish_options
+  puts "route: [detailed_route_num_drvs] violations after a further call"
+}
+
 # the markers that the router's passes left are mended where the wires around them allow
 set markers [mend_route_markers]
 puts "route: $markers markers left after mending"

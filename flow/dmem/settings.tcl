@@ -208,5 +208,8 @@ set detail_route_options {-droute_end_iter 8}
 # From the first call's wires a second call of eight passes took run 25's route from
 # 442 violations to 6; on a far worse trial route of run 23 it had doubled them
 set detail_route_again_options {-droute_end_iter 8}
+# A call on the kept wires read afresh, before the markers are mended, took run 31's route from
+# the second call's 9 violations to none in 18 s
+set detail_route_finish_options {-droute_end_iter 8}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
