@@ -29,7 +29,10 @@ set west_utilization 0.35
 set east_utilization 0.2
 set strip_min_width 5.4
 # instance name prefixes of the registers of each part of the floorplan
-set arbiter_cells {u_arbiter.}
+# The core reset synchronizer with the arbiter: its port gating meets the ready and hold logic at
+# the arbitration core, and from the south end its first stage's path ran 115 um up to it and
+# back down to the DMA ports (run 31)
+set arbiter_cells {u_arbiter. u_core_reset.}
 set south_cells {u_ahb. u_regs. u_bist. u_core_reset u_fabric_reset}
 set dma_cells {u_return.g_entry u_return.write_pointer u_return.read_pointer u_return.count}
 set east_cells {u_return.g_port u_return.ret_valid}
