@@ -1,8 +1,8 @@
 #!/bin/bash
 # every level rebuilt to its GDS, the sign-off command on each, then the project's own checks;
 # each step runs whatever the others gave, and the summary lists every result.
-# The bank's sign-off runs beside the top's layout, and the own checks beside the top's sign-off:
-# neither pair reads what the other writes.
+# The bank's sign-off runs beside the top's layout and the own checks, none of which reads what
+# it writes. The top's sign-off waits for it, since its levels check reads the bank's report.
 # SIGNOFF_JOBS: cores for each sign-off run (default 8); SIGNOFF_BESIDE_JOBS: cores for the bank's
 # sign-off beside the top's layout (default 4); SIGNOFF_RECORD=1 writes each level's figures to
 # runs/signoff.csv (the sign-off's --record).
@@ -48,8 +48,9 @@ bank_signoff=$!
 step layout-top make gds-top route-top bumps-top views-top
 (for check in $checks; do step $check make $check; done) &
 own_checks=$!
+wait $bank_signoff
 step signoff-top signoff_level dmem $jobs
-wait $bank_signoff $own_checks
+wait $own_checks
 
 # the summary in a fixed order, whatever order the steps ended in
 : > $summary.new
