@@ -502,9 +502,11 @@ Region            Size (um)    Contents
 ================  ===========  =============================================
 west strip        41.3 wide    slot capture, arbiters, replay queue, busy
                                scoreboard, write-queue books, edge-1 store
-                               and DMA data; at its south end the DMA port
-                               and response buffer, AHB slave, registers,
-                               BIST and reset synchronizers
+                               and DMA data, the core reset synchronizer;
+                               at its south end the DMA port and response
+                               buffer, AHB slave, registers, BIST, the
+                               fabric reset synchronizer and the core
+                               reset's synchronizer on ``hclk``
 spine             11.88 high   command buses with their repeaters
 column channels   11.61 wide   the edge-5 return registers of the banks to
                                their west, the merge of that column, and bus
@@ -847,7 +849,19 @@ filled the arbitration core's box and the router left 2,070 violations there
 
 The top's router gets a second call of eight passes from the first call's
 wires when violations are left, which took run 25's route from 442
-violations to 6 (run 26). Run 30's route closes in the first call.
+violations to 6 (run 26). Where the kept call still leaves violations, the
+finishing stage reads that route afresh and calls the router once more
+before mending, which closed a trial route of run 31 from 9 violations.
+Run 30's route and run 31's route close in the first call.
+
+The core reset synchronizer is placed with the arbitration core. Its port
+gating, which takes both stages, meets the ready and hold logic of the core,
+and with the synchronizer in the south fence the first stage's path to
+``dma_wr_ready`` ran 115 um up the strip to that logic and back down to the
+port, and missed setup in flat timing by 26.6 ps (run 31). The ECO stage
+times both corners in one session, where the port budgets refer to another
+register than in a session of one corner, and it read that path 48 ps
+better than flat timing and the reports of one corner did.
 
 Verification
 ------------
