@@ -466,11 +466,15 @@ testbench (``+test=NAME``) or directed cases in ``tests/cases``.
        ``rst_n`` rose. A packet, a DMA write and a DMA read were taken at E1,
        and the logic's reset at E2 dropped them.
      - serious
-     - The gating is ``rst_n`` AND both stages, so the empty first stage
-       keeps the ports closed until the release after E2. The design
-       specification states it. No other gating follows a raw reset, and the
-       synchronizers on ``hclk`` drive none.
+     - The gating has a chain of its own, cleared at once, and is ``rst_n``
+       AND that chain's second stage AND the logic chain's second stage, so
+       the ports stay closed until the release after E2. Each first stage
+       feeds its second stage alone. The design specification states it. No
+       other gating follows a raw reset, and the synchronizers on ``hclk``
+       drive none.
      - ``core_reset`` run: pulses of 0.808 ns, 20 ps and 0.998 ns between two
        edges, the ports gated at every edge and 2 ps after each rise, the
        first transfers taken exactly at E1 + 2 (it fails on the RTL before the
-       repair, commit ``b746ae4``)
+       repair, commit ``b746ae4``); the sign-off's crossing check, which
+       failed a first repair whose gating read the logic chain's first stage
+       (run 31)

@@ -422,15 +422,18 @@ flip-flop of the core and the banks takes it at the same edge, whatever the
 skew of the reset tree. That flip-flop and the second stage rise together at
 the release.
 
-The gating is the AND of ``rst_n``, the first stage and the second stage.
-A pulse that falls after one edge and rises before the next leaves the
-second stage high until that next edge, although the first stage is already
-empty and the logic takes the reset only at the edge after it. The first
-stage keeps the ports closed through that cycle, and the second stage keeps
-them closed through the edge at which the first stage may settle after the
-release, so that its metastability never reaches a port. The synchronizers
-on ``hclk`` drive no gating. Their logic resets follow the second stage
-alone. The AHB slave's reset is ``hresetn`` with its assertion held to
+The gating has a chain of its own, two flip-flops that ``rst_n`` clears
+at once and that rise two edges after the release, as the second stage
+does. It is the AND of ``rst_n``, the gating chain's second stage and the
+logic chain's second stage. A pulse that falls after one edge and rises
+before the next leaves the logic chain's second stage high until that next
+edge, although the logic takes the reset only at the edge after it; the
+gating chain, cleared at once, keeps the ports closed through that cycle.
+The logic chain's second stage in the AND keeps them closed where the two
+chains settle a release near an edge one cycle apart. Each first stage
+feeds its second stage alone, so no value that may still settle reaches a
+port. The synchronizers on ``hclk`` drive no gating, and their logic resets
+follow their second stage alone. The AHB slave's reset is ``hresetn`` with its assertion held to
 the next ``hclk`` edge by a flip-flop, and its release taken at once. In the
 one ``hclk`` cycle after a release that flip-flop is still low, so an
 ``hresetn`` that falls again within it reaches the slave at once. Every
@@ -855,8 +858,9 @@ before mending, which closed a trial route of run 31 from 9 violations.
 Run 30's route and run 31's route close in the first call.
 
 The core reset synchronizer is placed with the arbitration core. Its port
-gating, which takes both stages, meets the ready and hold logic of the core,
-and with the synchronizer in the south fence the first stage's path to
+gating meets the ready and hold logic of the core, and with the
+synchronizer in the south fence the path from its first stage (in the
+repair before the gating had a chain of its own) to
 ``dma_wr_ready`` ran 115 um up the strip to that logic and back down to the
 port, and missed setup in flat timing by 26.6 ps (run 31). The ECO stage
 times both corners in one session, where the port budgets refer to another

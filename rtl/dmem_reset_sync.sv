@@ -8,8 +8,10 @@ module dmem_reset_sync (
 
   logic meta;
   logic sync;
+  logic gate_meta;
+  logic gate_sync;
 
-  // the only asynchronous flip-flop of each synchronizer
+  // the logic's chain: its first stage is the only asynchronous flip-flop
   always_ff @(posedge clk or negedge raw_rst_n) begin
     if (!raw_rst_n) begin
       meta <= 1'b0;
@@ -25,11 +27,23 @@ module dmem_reset_sync (
     sync <= meta;
   end
 
-  // Only the port gating follows the raw reset at once, and it also waits for the first stage:
-  // a pulse that rises again before the next edge has cleared that stage while the second still
-  // holds 1, and the logic takes the reset only one edge later. The second stage masks the first
-  // while it may settle after the release. Scan test drives the gating from the pin.
-  assign gate_n = test_mode ? raw_rst_n : (raw_rst_n & meta & sync);
+  // the port gating's chain, both stages cleared at once
+  always_ff @(posedge clk or negedge raw_rst_n) begin
+    if (!raw_rst_n) begin
+      gate_meta <= 1'b0;
+      gate_sync <= 1'b0;
+    end else begin
+      gate_meta <= 1'b1;
+      gate_sync <= gate_meta;
+    end
+  end
+
+  // The ports stay closed from the fall of raw_rst_n until the logic has taken the reset. A
+  // pulse between two edges leaves sync high until the next edge, so the gating has a chain of
+  // its own that rises two edges after the release, as sync does. Sync in the gating keeps the
+  // ports closed where the two chains settle a release near an edge one cycle apart. Each first
+  // stage feeds its second stage alone. Scan test drives the gating from the pin.
+  assign gate_n = test_mode ? raw_rst_n : (raw_rst_n & gate_sync & sync);
   assign rst_n = sync;
 
 endmodule

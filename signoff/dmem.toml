@@ -65,7 +65,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.*", "u_core_reset_fabric.*"]
 modes = ["func", "bist"]
-reason = "the core reset is asynchronous, and reaches the logic of each clock domain only through that domain's two-stage synchronizer, whose first stage it clears at once and whose second stage, a plain flip-flop, gives the logic a reset that is asserted and released on clock edges; the port gating of the clk domain, the AND of rst_n and both stages, drives only output ports, and the second stage is low whenever the first may settle"
+reason = "the core reset is asynchronous, and reaches the logic of each clock domain only through that domain's two-stage synchronizer, whose first stage it clears at once and whose second stage, a plain flip-flop, gives the logic a reset that is asserted and released on clock edges; the clk domain's port gating has a chain of its own, both stages cleared at once, whose first stage feeds its second alone, and the gating, the AND of rst_n and both chains' second stages, drives only output ports"
 
 [[crossing]]
 scheme = "reset"
