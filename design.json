@@ -13,6 +13,7 @@
     "rtl/dmem_sync.sv",
     "rtl/dmem_reset_sync.sv",
     "rtl/dmem_reset_edge.sv",
+    "rtl/dmem_port_gate.sv",
     "rtl/dmem_replay_queue.sv",
     "rtl/dmem_scoreboard.sv",
     "rtl/dmem_queue_book.sv",

@@ -75,7 +75,6 @@ module dmem
   logic fabric_rst_n;
   logic core_rst_n_fabric;
   logic slave_rst_n;
-  logic in_reset;
 
   dmem_reset_sync u_core_reset (
     .clk       (clk),
@@ -108,8 +107,6 @@ module dmem
     .test_mode (test_mode),
     .rst_n     (slave_rst_n)
   );
-
-  assign in_reset = ~core_gate_n;
 
   // arbitration
   logic                                 issue_hold_raw;
@@ -618,19 +615,36 @@ module dmem
   );
 
   // port gating during a core reset, effective as soon as rst_n falls
-  assign issue_hold = issue_hold_raw | in_reset;
-  assign dma_wr_ready = dma_wr_ready_raw & ~in_reset;
-  assign dma_rd_ready = dma_rd_ready_raw & ~in_reset;
-  assign dma_rsp_valid = rsp_valid & ~in_reset;
-  assign ret0_valid = ret_valid[0] & ~in_reset;
+  dmem_port_gate #(
+    .CLOSED (1'b1)
+  ) u_hold_gate (
+    .gate_n (core_gate_n),
+    .d      (issue_hold_raw),
+    .q      (issue_hold)
+  );
+
+  dmem_port_gate #(
+    .WIDTH (3)
+  ) u_dma_gate (
+    .gate_n (core_gate_n),
+    .d      ({dma_wr_ready_raw, dma_rd_ready_raw, rsp_valid}),
+    .q      ({dma_wr_ready, dma_rd_ready, dma_rsp_valid})
+  );
+
+  dmem_port_gate #(
+    .WIDTH (3)
+  ) u_return_gate (
+    .gate_n (core_gate_n),
+    .d      (ret_valid),
+    .q      ({ret2_valid, ret1_valid, ret0_valid})
+  );
+
   assign ret0_tag = ret_tag[0];
   assign ret0_data = ret_data[0];
   assign ret0_ecc = ret_ecc[0];
-  assign ret1_valid = ret_valid[1] & ~in_reset;
   assign ret1_tag = ret_tag[1];
   assign ret1_data = ret_data[1];
   assign ret1_ecc = ret_ecc[1];
-  assign ret2_valid = ret_valid[2] & ~in_reset;
   assign ret2_tag = ret_tag[2];
   assign ret2_data = ret_data[2];
   assign ret2_ecc = ret_ecc[2];
