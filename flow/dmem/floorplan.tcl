@@ -207,6 +207,27 @@ foreach x $columns pair $bank_columns {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $bank_halo -halo_width_y $bank_halo
 
+# a placement blockage in front of the west pins of the first column's banks, west of the rows' end cells
+set end_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+foreach bank [lindex $bank_columns 0] {
+  set inst [$block findInst $bank]
+  set edge [[$inst getBBox] xMin]
+  set pin_y {}
+  foreach term [$inst getITerms] {
+    set box [$term getBBox]
+    if {[$box xMin] == $edge} {
+      lappend pin_y [$box yMin] [$box yMax]
+    }
+  }
+  set x2 [expr {$edge - round($bank_halo * $dbu) - $end_width}]
+  set x1 [expr {$x2 - round($west_pin_keepout * $dbu)}]
+  set y1 [tcl::mathfunc::min {*}$pin_y]
+  set y2 [tcl::mathfunc::max {*}$pin_y]
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  puts [format "floorplan: no cells in front of the west pins of %s, x %.3f to %.3f, y %.3f to %.3f" \
+    $bank [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+
 # Fences, for global placement: the arbiter in the west strip, the registers,
 # bist, resets and dma response buffer in its south end, the return ports in
 # the east strip. No other cell may enter a fence, so the arbiter and south

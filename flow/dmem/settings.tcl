@@ -15,6 +15,10 @@ set gap_limit 12.0
 # height over width of the die within one plus or minus this
 set aspect_tolerance 0.1
 set bank_halo 0.54
+# no cell this far in front of the first column's west pins: 560 M4 pins take almost every
+# track along 79 um of each bank's edge, and the router's violations gathered beside them
+# where cells crowded to the rows' ends (626 and 219 on two layouts of run 31)
+set west_pin_keepout 2.16
 # a bank origin x on this step keeps its m3 and m5 pins on the top's tracks
 set bank_step_x 0.432
 # north origins on this step keep the m4 side pins on the top's tracks (m4 pitch and offset below)
