@@ -433,18 +433,22 @@ $(top)/8_route.odb: $(top)/stamps/route_finish
 	$(call step,8_route,$(call top_corners_cmd,flow/route_finish.tcl))
 
 # the ECO stage's rounds with both corners, then a pass at each corner alone, whose port budgets
-# follow that corner's extracted clock arrivals as the sign-off's do
-top_eco_pass_cmd = ECO_FROM=$(1) ECO_TO=$(2) VIEW_CORNER=$(3) LEF_FILES="$(LEF_FILES) $(bank_lef)" \
-  LIB_FILES="$(call corner_libs,$(3)) $(bank_views)/dmem_bank_$(3).lib" $(call pnr_cmd,flow/eco_corner.tcl)
-top_eco_passes = $(call top_eco_pass_cmd,8_eco_rounds,8_eco_slow,SS) $(call top_eco_pass_cmd,8_eco_slow,8_eco,FF)
+# follow that corner's extracted clock arrivals as the sign-off's do: at SS in the func and bist
+# modes, then hold at FF
+top_eco_pass_cmd = ECO_FROM=$(1) ECO_TO=$(2) VIEW_CORNER=$(3) SDC_FILE=constraints/dmem_$(4).sdc TIMING_MODE=$(4) \
+  LEF_FILES="$(LEF_FILES) $(bank_lef)" LIB_FILES="$(call corner_libs,$(3)) $(bank_views)/dmem_bank_$(3).lib" \
+  $(call pnr_cmd,flow/eco_corner.tcl)
+top_eco_passes = $(call top_eco_pass_cmd,8_eco_rounds,8_eco_slow,SS,func) \
+  $(call top_eco_pass_cmd,8_eco_slow,8_eco_slow_bist,SS,bist) $(call top_eco_pass_cmd,8_eco_slow_bist,8_eco,FF,func)
 $(top)/stamps/eco: $(top)/8_route.odb FORCE
 	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/eco.tcl flow/eco_corner.tcl,$(call top_corners_cmd,) $(top_eco_passes))
 $(top)/8_eco.odb: $(top)/stamps/eco
 	$(call step,8_eco,$(call top_corners_cmd,flow/eco.tcl))
 	@for suffix in odb def spef; do if [ -f $(top)/8_eco.$$suffix ]; then mv $(top)/8_eco.$$suffix $(top)/8_eco_rounds.$$suffix; \
 	  else rm -f $(top)/8_eco_rounds.$$suffix; fi; done
-	$(call step,8_eco_pass_SS,$(call top_eco_pass_cmd,8_eco_rounds,8_eco_slow,SS))
-	$(call step,8_eco_pass_FF,$(call top_eco_pass_cmd,8_eco_slow,8_eco,FF))
+	$(call step,8_eco_pass_SS,$(call top_eco_pass_cmd,8_eco_rounds,8_eco_slow,SS,func))
+	$(call step,8_eco_pass_SS_bist,$(call top_eco_pass_cmd,8_eco_slow,8_eco_slow_bist,SS,bist))
+	$(call step,8_eco_pass_FF,$(call top_eco_pass_cmd,8_eco_slow_bist,8_eco,FF,func))
 
 $(top)/stamps/final: $(top)/$(top_routed).odb FORCE
 	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/finish.tcl,ROUTED=$(top_routed) $(call top_corners_cmd,))

@@ -37,7 +37,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc report_pass {title} {
-  puts "eco $::env(VIEW_CORNER): $title"
+  puts "eco $::env(VIEW_CORNER), $::env(TIMING_MODE): $title"
   report_worst_slack -max
   report_tns
   report_worst_slack -min
