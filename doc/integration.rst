@@ -61,7 +61,8 @@ Clocks, resets and test
 ``clk`` (900 MHz) and ``hclk`` (300 MHz) are asynchronous. ``rst_n`` may be
 asserted at any time and is synchronized inside; for the first accepted
 transfer to come at the third edge after its release, it must rise at least
-100 ps before a ``clk`` edge. ``hresetn`` must be released synchronously to
+100 ps before a ``clk`` edge. A pulse shorter than a clock period, even one
+with no edge while it is low, is a whole reset. ``hresetn`` must be released synchronously to
 ``hclk``, as AHB-Lite requires, and must stay low across at least three
 rising ``hclk`` edges, since the AHB slave takes its assertion on an edge.
 In functional use ``scan_en`` and
@@ -126,7 +127,9 @@ Not checked
 
 - The top is not signed off: its static IR drop at the worst bank misses the
   top's share, as ``signoff/pending`` states. Every other check of its
-  sign-off passes.
+  sign-off passes. The project's flat timing across both levels misses setup
+  at SS by 7.5 ps in the BIST mode and 2.1 ps in the func mode on paths inside
+  the top (run 31), where the sign-off with the banks' views meets it.
 - Timing of the SRAM models, which have a typical view only and carry a 10%
   derate instead; every slack through them is an estimate.
 - Scan shift and BIST on the final netlists run without delays (zero-delay

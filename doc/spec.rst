@@ -81,8 +81,8 @@ Top structure
 =====================  ========================================================
 Module                 Contents
 =====================  ========================================================
-``dmem``               the eight banks, the units below, reset synchronizers,
-                       the port gating during reset
+``dmem``               the eight banks, the units below, reset synchronizers
+``dmem_port_gate``     the port gating during a core reset, one gate a port
 ``dmem_arbiter``       slot and DMA capture, per-bank arbiters, replay queue,
                        busy scoreboard, write-queue bookkeeping, issue hold,
                        DMA read register, store data registers, bank commands
@@ -433,7 +433,11 @@ The logic chain's second stage in the AND keeps them closed where the two
 chains settle a release near an edge one cycle apart. Each first stage
 feeds its second stage alone, so no value that may still settle reaches a
 port. The synchronizers on ``hclk`` drive no gating, and their logic resets
-follow their second stage alone. The AHB slave's reset is ``hresetn`` with its assertion held to
+follow their second stage alone. The gates themselves sit in a module that
+synthesis keeps whole (``dmem_port_gate``), so each is the last cell before
+its port: merged into the ready and valid logic, the gating's path ran from
+the synchronizer through that logic at the arbitration core and back to the
+ports (run 31). The AHB slave's reset is ``hresetn`` with its assertion held to
 the next ``hclk`` edge by a flip-flop, and its release taken at once. In the
 one ``hclk`` cycle after a release that flip-flop is still low, so an
 ``hresetn`` that falls again within it reaches the slave at once. Every
@@ -862,10 +866,22 @@ gating meets the ready and hold logic of the core, and with the
 synchronizer in the south fence the path from its first stage (in the
 repair before the gating had a chain of its own) to
 ``dma_wr_ready`` ran 115 um up the strip to that logic and back down to the
-port, and missed setup in flat timing by 26.6 ps (run 31). The ECO stage
-times both corners in one session, where the port budgets refer to another
-register than in a session of one corner, and it read that path 48 ps
-better than flat timing and the reports of one corner did.
+port, and missed setup in flat timing by 26.6 ps (run 31).
+
+The ECO stage's rounds time both corners in one session and read the
+route's wires after the constraints, so the port budgets refer to another
+register than when the layout is timed one corner at a time, and the rounds
+read that path 48 ps better than flat timing did. After the rounds the top's
+ECO stage therefore makes a pass at one corner each (``flow/eco_corner.tcl``),
+in a session that reads the wires before the constraints: SS in the func
+mode, SS in the BIST mode, then FF, so that hold is mended last. Each pass
+repairs in the same rounds and is taken back if its route is not clean.
+
+A placement blockage 2.16 um wide stands in front of the west pins of the
+first column's banks, west of the rows' end cells. Those 560 M4 pins take
+almost every track along 79 um of each bank's edge, and on two layouts of
+run 31 the router's violations gathered beside them, where the cells filled
+the rows' ends.
 
 Verification
 ------------

@@ -329,6 +329,24 @@ clock tree built.
      - tightest global-route area 136%
      - 0 router violations; DRC, LVS and routing pass (sign-off)
      - 65,395 cells in the final netlist, 14.4% SLVT; 2,374 hold buffers
+   * - 31 core reset gating
+     - bank
+     - sign-off, layout unchanged
+     - +32.9 (sign-off, as run 16)
+     - 0
+     - +15.1 (sign-off)
+     - n/a
+     - 0 router violations
+     - 27,183 cells in the final netlist, 12.0% SLVT
+   * - 31 core reset gating
+     - top
+     - sign-off of layout 31e (five layouts)
+     - +10.9 (sign-off); -7.5 flat (BIST)
+     - 0
+     - +4.5 (sign-off)
+     - n/a
+     - 0 router violations; DRC, LVS and routing pass (sign-off); 626 and 219 on layouts 31a and 31d
+     - 68,511 cells in the final netlist, 16.1% SLVT; IR 2.20% and 2.03%
 
 Records
 -------
@@ -390,3 +408,7 @@ Records
   regions behind run 29's violations, the arbitration core's box 20 um clear
   of the banks, the spine's M5 straps short of the banks, the ECO stage's
   rounds on the route, and the sign-off of both levels.
+- ``31_core_reset_gating.rst``: the short core reset pulse and the gating's
+  own reset chain, the port gates kept whole, the router's further call, the
+  blockage in front of the west pins, the ECO passes at one corner, and the
+  sign-off of both levels.

@@ -7,7 +7,7 @@ stalls, a DMA port and AHB-Lite registers for BIST, ECC and statistics. It is
 built in ASAP7 at 900 MHz in two levels: the bank partition `dmem_bank`,
 placed eight times, and the top `dmem`.
 
-![Routed top of run 30 (layout 30g, flow of commit 9e68fb9)](runs/dmem_routed_run30.png)
+![Routed top of run 31 (layout 31e, flow of commit 7a0b131)](runs/dmem_routed_run31.png)
 
 **Release 1.0 is commit `4c0f531`.** One `make signoff` from a clean
 checkout of it rebuilt both levels and ran the sign-off on each (run 19): the
@@ -46,16 +46,29 @@ meets setup and hold (run 30). The top's whole sign-off at commit `7385896`
 reads `SIGNOFF OPEN dmem: 28 passed; open: ir`, so the top is **not signed
 off**: every check passes but the static IR drop, 2.20% (VDD) and 2.03% (VSS)
 at 1x against 1.8%.
+A fourth RTL defect, a short core reset pulse that opened the port gating
+before the logic had taken the reset, was then repaired (design review row
+D4) and the top laid out again five times (run 31). The gating now has a
+reset chain of its own and its gates sit in a module that synthesis keeps
+whole; the core reset synchronizer is placed with the arbitration core, a
+placement blockage stands in front of the first column's west pins, the
+router gets one more call where the kept route has violations, and the ECO
+stage makes a pass at each corner alone after its rounds. The bank did not
+change and is **signed off** again (`SIGNOFF PASS dmem_bank: 28 passed`,
+commit `9cbe506`). The top's whole sign-off of layout 31e at commit
+`fb90298` reads `SIGNOFF OPEN dmem: 28 passed; open: ir`, so the top is **not signed off**: every check passes but the static IR drop, 2.20% (VDD) and 2.03% (VSS) at 1x against 1.8%, as in run 30.
+The own checks pass but flat timing, which misses setup at SS by 7.5 ps in
+the BIST mode and 2.1 ps in the func mode (run 31).
 Each figure below names its run, and each run record its commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in runs 24, 29 and 30); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 30 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | met: setup +8.7 ps at SS and hold +4.3 ps at FF in every mode (sign-off, run 30); -114.3 ps in run 29, whose route the flow could not extract | 30 |
-| Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires (`make flat-timing`, every mode): into the banks setup +29.3 ps at SS and hold +69.0 ps at FF, out of them setup +115.6 ps at SS and hold +11.4 ps at FF | 30 |
-| Top routing on M1 to M7 | no violation | met: no router violation, and the sign-off's routing, DRC, LVS and parasitics checks pass (run 30); 1,181 router markers and one open in run 29 | 30, 29 |
+| Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in runs 24, 29, 30 and 31); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 31 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | met: setup +10.9 ps at SS and hold +4.5 ps at FF in every mode (sign-off, run 31); +8.7 ps and +4.3 ps in run 30 | 31, 30 |
+| Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires (`make flat-timing`, every mode): into the banks setup +21.6 ps at SS and hold +45.9 ps at FF, out of them setup +99.4 ps at SS and hold +14.1 ps at FF (run 31); the top's own paths miss setup at SS by 7.5 ps (BIST) and 2.1 ps (func) in the same run, see the open items | 31 |
+| Top routing on M1 to M7 | no violation | met: no router violation, and the sign-off's routing, DRC, LVS and parasitics checks pass (run 31); layouts 31a and 31d left 626 and 219 after the router's first call | 31 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -63,11 +76,11 @@ Each figure below names its run, and each run record its commit.
 | Utilization in the partitions | 52% | bank 54.6% placed | 10 |
 | Outline | near square | 365.90 x 363.42 um (aspect 0.993) | 12 |
 | Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 12 |
-| SLVT share | 25% at most, every level | final netlists (`make check-vt-share`): bank 12.0% (3,273 of 27,183 cells), top 14.4% (9,435 of 65,395 cells, banks and SRAMs not counted) | 30 |
-| Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.7%, bank 97.5% and 97.3% | 30 |
+| SLVT share | 25% at most, every level | final netlists (`make check-vt-share`): bank 12.0% (3,273 of 27,183 cells), top 16.1% (11,007 of 68,511 cells, banks and SRAMs not counted) | 31 |
+| Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.7%, bank 97.5% and 97.3% | 31 |
 | Bank cells | 18,000 planned | 16,803 | 16 |
-| Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,733 | 30 |
-| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off, run 30); top 2.20% (VDD, 13.9 mV at u_bank7) and 2.03% (VSS, 12.8 mV at u_bank1) against 1.8% at 1x (not met, sign-off, run 30); 2.20% and 2.04% in run 28; 3.73% on the old grid (run 17) | 30, 28, 17 |
+| Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,800 | 31 |
+| Static IR drop at 1.25x virus power | 3% (bank 0.75%, top 2.25%) | bank 0.14% at 1x from its own pins (sign-off, run 31); top 2.20% (VDD, 13.9 mV at u_bank7) and 2.03% (VSS, 12.8 mV at u_bank1) against 1.8% at 1x (not met, sign-off, run 31); 2.20% and 2.03% in run 30; 3.73% on the old grid (run 17) | 31, 30, 17 |
 
 The bench figures come from the sign-off command's bench check, which runs
 the workload on the RTL. The run records are in [runs/](runs/runs.rst).
@@ -96,6 +109,10 @@ or a failing test. These were made:
   the synchronizers' second stage has no value before the first edge; the
   sign-off's gate-level check failed every run before it. The synthesized
   netlists are unchanged.
+- commits `1f986f8` and `ccc87cd`, for review row D4: the core reset's port
+  gating has a two-stage chain of its own, cleared at once, so a pulse on
+  `rst_n` between two edges keeps the ports closed until the logic has taken
+  the reset; the `core_reset` run fails on the RTL before them.
 
 No ECO patch of an earlier layout is kept apart from the flow: the ECO
 stage (`flow/eco.tcl`) runs on every route. Up to commit `c4fd999` the top's
@@ -119,7 +136,7 @@ a bad input. Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | both levels from their sources to GDS, the sign-off command on each, and every own check below, with a summary in `build/signoff/summary.txt`; the bank's sign-off runs beside the top's layout (`SIGNOFF_BESIDE_JOBS`, 4 cores) and the own checks beside the top's sign-off (`SIGNOFF_JOBS`, 8 cores); `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv` |
+| `make signoff` | both levels from their sources to GDS, the sign-off command on each, and every own check below, with a summary in `build/signoff/summary.txt`; the bank's sign-off runs beside the top's layout and the own checks (`SIGNOFF_BESIDE_JOBS`, 4 cores), and the top's sign-off after it (`SIGNOFF_JOBS`, 8 cores), since its levels check reads the bank's report; `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv` |
 | `make place-bank`, `make place-top` | each level through detailed placement, in `build/` |
 | `make gds-bank route-bank`, `make gds-top route-top` | each level through the clock tree, routing, the ECO stage on the routed wires, fill and GDS, with timing at SS and FF |
 | `make views`, `make views-bank`, `make views-top` | the hand-off views of each level in `build/LEVEL/views/`: GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode (see the integration notes) |
@@ -161,7 +178,7 @@ input (`check-floorplan-bad`, `check-constraints-bad`, `flat-summary-bad`,
 | Liberty | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | the final layout with that corner's SPEF against `constraints/LEVEL_view.sdc` (clocks and derates only), a session per corner; the top's through the banks' views of the same corner |
 | SDC | `LEVEL_func.sdc`, `LEVEL_bist.sdc`, `LEVEL_shift.sdc` | each mode's constraints with the clocks propagated and the port budgets resolved to their reference registers |
 
-Both levels' views are written from the layouts of run 30: the bank's as in
+Both levels' views are written from the layouts of run 31: the bank's as in
 run 16, and the top's from a layout whose sign-off is open on its IR drop.
 Every figure that rests on the SRAMs' typical-only models (their delays,
 with a 10% derate, and their access power in the IR figures) is an estimate.
@@ -181,15 +198,19 @@ with a 10% derate, and their access power in the IR figures) is an estimate.
 cause. In short:
 
 - IR drop: 2.20% (VDD) and 2.03% (VSS) at the worst bank at 1x against 1.8%
-  (run 30). The sign-off feeds each bank's whole current at the middle of its
-  middle M5 strap, and the top's nearest M7 strap of that net stands up to
-  5 um away along the M6 pair. An M7 pair beside each bank's middle strap read
-  0.67% and 0.58% at the sign-off's IR check (trial 30i), and a flow with that
-  pair (trial 30j) routed clean and passed every check of its sign-off that had
-  ended when this record was written, but its flat timing missed setup by
-  19.5 ps at SS in the BIST mode, and it is not in the flow yet (run 30).
+  (runs 30 and 31). The sign-off feeds each bank's whole current at the middle
+  of its middle M5 strap, and the top's nearest M7 strap of that net stands up
+  to 5 um away along the M6 pair. An M7 pair beside each bank's middle strap
+  read 0.67% and 0.58% at the sign-off's IR check (trial 30i), but it is not
+  in the flow yet (run 30).
+- Flat timing (own check): setup at SS misses by 7.5 ps in the BIST mode and
+  by 2.1 ps in the func mode on the top's own paths, where the sign-off's
+  timing with the banks' views meets setup by 10.9 ps. The flat session's
+  delay calculation adds a delay for gate inputs that switch together, which
+  the session with the banks' views does not add (run 31).
 - What the testbench does not check is listed in [tb/README.rst](tb/README.rst).
 
 | Row | Best figure | Run |
 |---|---|---|
-| `dmem:ir` | 2.20% and 2.03% at the worst bank at 1x on the grid as built (run 30); 3.73% and 3.69% on the old grid | 30, 17 |
+| `dmem:ir` | 2.20% and 2.03% at the worst bank at 1x on the grid as built (runs 30 and 31); 3.73% and 3.69% on the old grid | 31, 30, 17 |
+| `flat-timing` | setup -7.5 ps (BIST) and -2.1 ps (func) at SS; hold met | 31 |
