@@ -3,6 +3,7 @@ synth_cmd = gatesyn tools/synth.tcl
 
 # one layout stage: a script of OpenROAD commands, with the tool's own settings sourced first
 export LAYOUT_HOOK := tools/layout_hook.tcl
+export ECO_HOOK := tools/eco_hook.tcl
 pnr_cmd = laypnr -exit $(1)
 
 # equivalence: reference from the RTL, then the check in a real folder with its inputs one level down
