@@ -432,23 +432,38 @@ $(top)/stamps/route_finish: $(top)/8_route_kept.txt FORCE
 $(top)/8_route.odb: $(top)/stamps/route_finish
 	$(call step,8_route,$(call top_corners_cmd,flow/route_finish.tcl))
 
-# the ECO stage's rounds with both corners, then a pass at each corner alone, whose port budgets
-# follow that corner's extracted clock arrivals as the sign-off's do: at SS in the func and bist
-# modes, then hold at FF
+# the ECO stage's rounds with both corners, then a pass at each corner and mode alone, whose port
+# budgets follow that corner's extracted clock arrivals as the sign-off's do, and whose timing
+# also reads what flat timing reads, from a probe of the rounds' netlist with the banks' gates
+top_eco_probe_cmd = FLAT_PROBE_FILE=$(top)/flat_probe_$(1)_$(2).tcl TIMING_MODE=$(1) VIEW_CORNER=$(2) \
+  LIB_FILES="$(call corner_libs,$(2))" FLAT_TOP_NETLIST=$(top)/8_eco_rounds.v FLAT_TOP_SPEF=$(top)/8_eco_rounds.spef \
+  FLAT_BANK_NETLIST=$(bank)/9_final.v FLAT_BANK_SPEF=$(bank)/$(bank_routed).spef $(call pnr_cmd,flow/flat_probe.tcl)
 top_eco_pass_cmd = ECO_FROM=$(1) ECO_TO=$(2) VIEW_CORNER=$(3) SDC_FILE=constraints/dmem_$(4).sdc TIMING_MODE=$(4) \
+  FLAT_PROBE_FILE=$(top)/flat_probe_$(4)_$(3).tcl \
   LEF_FILES="$(LEF_FILES) $(bank_lef)" LIB_FILES="$(call corner_libs,$(3)) $(bank_views)/dmem_bank_$(3).lib" \
   $(call pnr_cmd,flow/eco_corner.tcl)
 top_eco_passes = $(call top_eco_pass_cmd,8_eco_rounds,8_eco_slow,SS,func) \
-  $(call top_eco_pass_cmd,8_eco_slow,8_eco_slow_bist,SS,bist) $(call top_eco_pass_cmd,8_eco_slow_bist,8_eco,FF,func)
-$(top)/stamps/eco: $(top)/8_route.odb FORCE
-	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/eco.tcl flow/eco_corner.tcl,$(call top_corners_cmd,) $(top_eco_passes))
+  $(call top_eco_pass_cmd,8_eco_slow,8_eco_slow_bist,SS,bist) $(call top_eco_pass_cmd,8_eco_slow_bist,8_eco_fast,FF,func) \
+  $(call top_eco_pass_cmd,8_eco_fast,8_eco,FF,bist)
+top_eco_flat = flow/flat_netlist.tcl flow/flat_load.tcl flow/flat_probe.tcl flow/flat_view.tcl \
+  $(bank)/9_final.v $(wildcard $(bank)/$(bank_routed).spef)
+$(top)/stamps/eco: $(top)/8_route.odb $(bank)/9_final.v FORCE
+	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/eco.tcl flow/eco_corner.tcl $(ECO_HOOK) $(top_eco_flat),$(call top_corners_cmd,) \
+	  $(call top_eco_probe_cmd,func,SS) $(call top_eco_probe_cmd,bist,SS) $(call top_eco_probe_cmd,func,FF) \
+	  $(call top_eco_probe_cmd,bist,FF) $(top_eco_passes))
 $(top)/8_eco.odb: $(top)/stamps/eco
 	$(call step,8_eco,$(call top_corners_cmd,flow/eco.tcl))
 	@for suffix in odb def spef; do if [ -f $(top)/8_eco.$$suffix ]; then mv $(top)/8_eco.$$suffix $(top)/8_eco_rounds.$$suffix; \
 	  else rm -f $(top)/8_eco_rounds.$$suffix; fi; done
+	$(call step,8_eco_netlist,CHECKPOINT=8_eco_rounds $(call pnr_cmd,flow/flat_netlist.tcl))
+	$(call step,8_eco_probe_func_SS,$(call top_eco_probe_cmd,func,SS))
+	$(call step,8_eco_probe_bist_SS,$(call top_eco_probe_cmd,bist,SS))
+	$(call step,8_eco_probe_func_FF,$(call top_eco_probe_cmd,func,FF))
+	$(call step,8_eco_probe_bist_FF,$(call top_eco_probe_cmd,bist,FF))
 	$(call step,8_eco_pass_SS,$(call top_eco_pass_cmd,8_eco_rounds,8_eco_slow,SS,func))
 	$(call step,8_eco_pass_SS_bist,$(call top_eco_pass_cmd,8_eco_slow,8_eco_slow_bist,SS,bist))
-	$(call step,8_eco_pass_FF,$(call top_eco_pass_cmd,8_eco_slow_bist,8_eco,FF,func))
+	$(call step,8_eco_pass_FF,$(call top_eco_pass_cmd,8_eco_slow_bist,8_eco_fast,FF,func))
+	$(call step,8_eco_pass_FF_bist,$(call top_eco_pass_cmd,8_eco_fast,8_eco,FF,bist))
 
 $(top)/stamps/final: $(top)/$(top_routed).odb FORCE
 	$(call stamp,$< $(TOP_CORNERS_FLOW) flow/finish.tcl,ROUTED=$(top_routed) $(call top_corners_cmd,))
@@ -591,7 +606,7 @@ flat_cmd = TIMING_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst 
 flat-timing: $(flat)/summary.txt
 
 $(flat)/stamps/%: $(flat_inputs) FORCE
-	$(call stamp,$(flat_inputs) flow/flat_timing.tcl $(TOP_SDC),$(call flat_cmd,$*))
+	$(call stamp,$(flat_inputs) flow/flat_load.tcl flow/flat_timing.tcl $(TOP_SDC),$(call flat_cmd,$*))
 $(flat)/%.txt: $(flat)/stamps/%
 	$(call step,$*,$(call flat_cmd,$*))
 	@{ cat $(flat)/logs/$*.log; \

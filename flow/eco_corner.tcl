@@ -16,22 +16,24 @@ if {![file exists $results/$from.spef]} {
   exit 0
 }
 
-# One corner, with the route's wires read before the constraints: the port budgets then refer
-# to the register at the mean extracted clock arrival of this corner, as when the layout is
-# timed one corner at a time. With both corners in one session and the wires read later, the
-# ECO stage read the budgets of run 31's ports up to 48 ps better than that.
+# One corner, with the route's wires read before the constraints, and the port budgets and
+# constant bank outputs of flat timing at this corner and mode, so that the pass repairs what
+# flat timing and the sign-off's timing both read.
 read_db $results/$from.odb
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_spef $results/$from.spef
 set ::clock_tree_built 1
+source flow/flat_view.tcl
 read_sdc $::env(SDC_FILE)
+flat_view_constants
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
 if {[info exists ::env(LAYOUT_HOOK)]} {
   source $::env(LAYOUT_HOOK)
 }
+source $::env(ECO_HOOK)
 source flow/port_buffers.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -45,7 +47,7 @@ proc report_pass {title} {
 }
 report_pass "before, extracted"
 
-repair_on_routes $eco_setup_margin $hold_margin $hold_cells $detail_route_options
+repair_on_routes_closing $eco_setup_margin $hold_margin $hold_cells $detail_route_options
 set violations [detailed_route_num_drvs]
 check_placement
 global_connect
