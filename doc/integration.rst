@@ -126,10 +126,9 @@ Not checked
 -----------
 
 - The top is not signed off: its static IR drop at the worst bank misses the
-  top's share, as ``signoff/pending`` states. Every other check of its
-  sign-off passes. The project's flat timing across both levels misses setup
-  at SS by 7.5 ps in the BIST mode and 2.1 ps in the func mode on paths inside
-  the top (run 31), where the sign-off with the banks' views meets it.
+  top's share, as ``signoff/pending`` states (run 31). Every other check of
+  that sign-off passed. The project's flat timing across both levels meets
+  setup and hold in every mode at SS and FF on the current layout (run 32).
 - Timing of the SRAM models, which have a typical view only and carry a 10%
   derate instead; every slack through them is an estimate.
 - Scan shift and BIST on the final netlists run without delays (zero-delay

@@ -435,9 +435,8 @@ feeds its second stage alone, so no value that may still settle reaches a
 port. The synchronizers on ``hclk`` drive no gating, and their logic resets
 follow their second stage alone. The gates themselves sit in a module that
 synthesis keeps whole (``dmem_port_gate``), so each is the last cell before
-its port: merged into the ready and valid logic, the gating's path ran from
-the synchronizer through that logic at the arbitration core and back to the
-ports (run 31). The AHB slave's reset is ``hresetn`` with its assertion held to
+its port and the gating's path does not pass through the ready and valid
+logic. The AHB slave's reset is ``hresetn`` with its assertion held to
 the next ``hclk`` edge by a flip-flop, and its release taken at once. In the
 one ``hclk`` cycle after a release that flip-flop is still low, so an
 ``hresetn`` that falls again within it reaches the slave at once. Every
@@ -858,30 +857,43 @@ The top's router gets a second call of eight passes from the first call's
 wires when violations are left, which took run 25's route from 442
 violations to 6 (run 26). Where the kept call still leaves violations, the
 finishing stage reads that route afresh and calls the router once more
-before mending, which closed a trial route of run 31 from 9 violations.
-Run 30's route and run 31's route close in the first call.
+before mending. The route of runs 31 and 32 closes in the first call.
 
-The core reset synchronizer is placed with the arbitration core. Its port
-gating meets the ready and hold logic of the core, and with the
-synchronizer in the south fence the path from its first stage (in the
-repair before the gating had a chain of its own) to
-``dma_wr_ready`` ran 115 um up the strip to that logic and back down to the
-port, and missed setup in flat timing by 26.6 ps (run 31).
+The core reset synchronizer is placed with the arbitration core, beside the
+ready and hold logic that its port gating meets.
 
 The ECO stage's rounds time both corners in one session and read the
 route's wires after the constraints, so the port budgets refer to another
-register than when the layout is timed one corner at a time, and the rounds
-read that path 48 ps better than flat timing did. After the rounds the top's
-ECO stage therefore makes a pass at one corner each (``flow/eco_corner.tcl``),
-in a session that reads the wires before the constraints: SS in the func
-mode, SS in the BIST mode, then FF, so that hold is mended last. Each pass
-repairs in the same rounds and is taken back if its route is not clean.
+register than when the layout is timed one corner at a time. After the
+rounds the top's ECO stage therefore makes a pass at one corner and mode
+each (``flow/eco_corner.tcl``), in a session that reads the wires before the
+constraints: SS in the func and BIST modes, then FF in both, so that hold is
+mended last. Each pass repairs in the same rounds, takes a round for any
+gain, and is taken back if its route is not clean.
+
+The passes time the top as flat timing does, which the banks' views alone
+cannot, for two reasons. Flat timing takes the mean clock arrival of the
+port budgets over the banks' registers too, and its reference register lies
+in a bank: at SS the mean is about 7 ps later than over the top's registers
+alone, so every input path of ``clk`` has less time and every output more.
+And in the BIST mode the banks' decoders do not correct, so ``rd_corrected``
+and ``rd_uncorrectable`` are constant 0, and flat timing reads the top's
+gates that combine two of these flags as switching together, which costs
+those gates up to 12 ps at SS. The ECO stage therefore writes the netlist of
+its rounds and probes it with the banks' netlists and wires
+(``flow/flat_probe.tcl``) in each mode at each corner. A pass keeps every port
+budget of the constraints and adds it again from flat timing's reference,
+taken as the bank's clock pin plus the bank's own tree, so that the worse of
+the two binds, and holds the bank outputs that the mode makes constant by
+case analysis (``flow/flat_view.tcl``). Their paths are the same in the
+func mode, whose passes time them. On run 31's layout such a session and
+flat timing agreed within 1 ps at every endpoint of the top (run 32).
 
 A placement blockage 2.16 um wide stands in front of the west pins of the
 first column's banks, west of the rows' end cells. Those 560 M4 pins take
-almost every track along 79 um of each bank's edge, and on two layouts of
-run 31 the router's violations gathered beside them, where the cells filled
-the rows' ends.
+almost every track along 79 um of each bank's edge, and without the blockage
+the cells fill the rows' ends in front of them and the router's violations
+gather there (run 31).
 
 Verification
 ------------

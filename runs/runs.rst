@@ -347,6 +347,15 @@ clock tree built.
      - n/a
      - 0 router violations; DRC, LVS and routing pass (sign-off); 626 and 219 on layouts 31a and 31d
      - 68,511 cells in the final netlist, 16.1% SLVT; IR 2.20% and 2.03%
+   * - 32 flat timing in the ECO passes
+     - top
+     - ECO stage again on run 31's route, flat timing and own checks; whole sign-off started
+     - +18.7 flat (func and BIST); +21.7 with the banks' views
+     - 0
+     - +5.2 flat
+     - n/a
+     - 0 router violations
+     - 68,513 cells in the final netlist, 16.1% SLVT
 
 Records
 -------
@@ -412,3 +421,6 @@ Records
   own reset chain, the port gates kept whole, the router's further call, the
   blockage in front of the west pins, the ECO passes at one corner, and the
   sign-off of both levels.
+- ``32_flat_aware_eco.rst``: why flat timing and the timing with the banks'
+  views differed on the top's own paths, the ECO passes that time the top as
+  flat timing does, and the top laid out again from run 31's route.

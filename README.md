@@ -7,68 +7,34 @@ stalls, a DMA port and AHB-Lite registers for BIST, ECC and statistics. It is
 built in ASAP7 at 900 MHz in two levels: the bank partition `dmem_bank`,
 placed eight times, and the top `dmem`.
 
-![Routed top of run 31 (layout 31e, flow of commit 7a0b131)](runs/dmem_routed_run31.png)
+![Routed top of run 32 (flow of commit cb6cbca)](runs/dmem_routed_run32.png)
 
-**Release 1.0 is commit `4c0f531`.** One `make signoff` from a clean
-checkout of it rebuilt both levels and ran the sign-off on each (run 19): the
-bank partition is **signed off** (`SIGNOFF PASS dmem_bank: 28 passed`) and the
-top is **not signed off** (`SIGNOFF FAIL dmem: 16 passed`). The bank passes
-every check in the func, bist and shift modes at SS, TT and FF, with setup
-+32.9 ps at SS and 15.1 ps of hold kept at FF for flat timing, on the same
-layout as run 16. The top passes the source, function, placement, grid,
-crossing and macro checks. Its route is not clean (3,388 violations by the
-sign-off's count, 430 LVS shorts, 163 opens, 528 judged DRC markers), and
-the sign-off's own extraction of it wrote a SPEF with an empty net that its
-timer refused, so its timing, power and IR checks ended in errors. Of the own
-checks, the scan, reset and BIST simulations on the final netlists pass;
-flat timing (no top wires) and the top's floorplan check (one return
-register 0.4 um out of place) fail.
+**Release 1.0 is commit `4c0f531`**, at which the bank was signed off and the
+top was not (run 19). What holds now is below, and each figure names its run.
 
-After the release the top's flow changed (runs 20 to 28): scan chains
-ordered leaf by leaf after the clock tree, hold padding of the ends that miss
-only, setup from the scan inputs as a false path in the functional and BIST
-modes (proved on the final netlists), a power grid with an M6 pair across
-each bank row's middle, the return chains and store buses placed by bit
-slice, the arbitration core in its own box at the spine's height (run 25),
-and a second router call from the first call's wires (run 26). Run 26's
-route had 6 router violations and passed LVS, DRC and parasitics, with
-setup -22.6 ps at SS after the ECO stage's threshold swaps (run 28).
+The bank partition is **signed off**: `SIGNOFF PASS dmem_bank: 28 passed`
+(commit `9cbe506`, run 31), with setup +32.9 ps at SS and hold +15.1 ps at
+FF, on the same layout as run 16.
 
-Three RTL defects were then repaired (design review rows D1 to D3, see RTL
-freeze below) and both levels laid out again (runs 29 and 30). The bank's
-netlist did not change and its layout is the same. It is **signed off** at
-commit `9e68fb9` (`SIGNOFF PASS dmem_bank: 29 passed`). On the repaired RTL
-the top first routed with 1,036 markers in the west strip (run 29). With the
-arbitration core's box 20 um clear of the banks, the data registers placed
-around the box and the spine's M5 straps ending short of the banks, the top
-routes with no violation, and the ECO stage's repair in rounds on the route
-meets setup and hold (run 30). The top's whole sign-off at commit `7385896`
-reads `SIGNOFF OPEN dmem: 28 passed; open: ir`, so the top is **not signed
-off**: every check passes but the static IR drop, 2.20% (VDD) and 2.03% (VSS)
-at 1x against 1.8%.
-A fourth RTL defect, a short core reset pulse that opened the port gating
-before the logic had taken the reset, was then repaired (design review row
-D4) and the top laid out again five times (run 31). The gating now has a
-reset chain of its own and its gates sit in a module that synthesis keeps
-whole; the core reset synchronizer is placed with the arbitration core, a
-placement blockage stands in front of the first column's west pins, the
-router gets one more call where the kept route has violations, and the ECO
-stage makes a pass at each corner alone after its rounds. The bank did not
-change and is **signed off** again (`SIGNOFF PASS dmem_bank: 28 passed`,
-commit `9cbe506`). The top's whole sign-off of layout 31e at commit
-`fb90298` reads `SIGNOFF OPEN dmem: 28 passed; open: ir`, so the top is **not signed off**: every check passes but the static IR drop, 2.20% (VDD) and 2.03% (VSS) at 1x against 1.8%, as in run 30.
-The own checks pass but flat timing, which misses setup at SS by 7.5 ps in
-the BIST mode and 2.1 ps in the func mode (run 31).
-Each figure below names its run, and each run record its commit.
+The top is **not signed off**. Its layout of run 32 keeps run 31's route and
+repairs it in an ECO stage whose passes at one corner time the top as flat
+timing does. Flat timing with both levels' extracted wires meets setup by
+18.7 ps at SS and hold by 5.2 ps at FF in every mode, and every own check
+passes on the final netlists. The top's last whole sign-off that ended is
+that of run 31's layout (commit `fb90298`): `SIGNOFF OPEN dmem: 28 passed;
+open: ir`, every check passing but the static IR drop, 2.20% (VDD) and 2.03%
+(VSS) at 1x against 1.8%, which run 32 does not address. The whole sign-off
+of run 32's layout was started at commit `cb6cbca` and had not ended when
+this was written.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in runs 24, 29, 30 and 31); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 31 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | met: setup +10.9 ps at SS and hold +4.5 ps at FF in every mode (sign-off, run 31); +8.7 ps and +4.3 ps in run 30 | 31, 30 |
-| Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires (`make flat-timing`, every mode): into the banks setup +21.6 ps at SS and hold +45.9 ps at FF, out of them setup +99.4 ps at SS and hold +14.1 ps at FF (run 31); the top's own paths miss setup at SS by 7.5 ps (BIST) and 2.1 ps (func) in the same run, see the open items | 31 |
-| Top routing on M1 to M7 | no violation | met: no router violation, and the sign-off's routing, DRC, LVS and parasitics checks pass (run 31); layouts 31a and 31d left 626 and 219 after the router's first call | 31 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | met in flat timing with both levels' extracted wires: setup +18.7 ps at SS and hold +5.2 ps at FF in every mode (`make flat-timing`, run 32); with the banks' views, as the sign-off times the top, setup +21.7 ps and hold +15.6 ps at SS in the func mode (run 32); the last whole sign-off, of run 31's layout, read +10.9 ps and +4.5 ps | 32, 31 |
+| Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires (`make flat-timing`, every mode): into the banks setup +21.4 ps at SS and hold +45.9 ps at FF, out of them setup +99.8 ps at SS and hold +14.1 ps at FF (run 32) | 32 |
+| Top routing on M1 to M7 | no violation | met: no router violation after the ECO stage (run 32, on run 31's route); the sign-off's routing, DRC, LVS and parasitics checks pass on run 31's layout | 32, 31 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -76,7 +42,7 @@ Each figure below names its run, and each run record its commit.
 | Utilization in the partitions | 52% | bank 54.6% placed | 10 |
 | Outline | near square | 365.90 x 363.42 um (aspect 0.993) | 12 |
 | Channels between partitions | 12 um at most | 11.61 um columns, 11.88 um spine | 12 |
-| SLVT share | 25% at most, every level | final netlists (`make check-vt-share`): bank 12.0% (3,273 of 27,183 cells), top 16.1% (11,007 of 68,511 cells, banks and SRAMs not counted) | 31 |
+| SLVT share | 25% at most, every level | final netlists (`make check-vt-share`): bank 12.0% (3,273 of 27,183 cells), top 16.1% (11,047 of 68,513 cells, banks and SRAMs not counted) | 32 |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% and 98.7%, bank 97.5% and 97.3% | 31 |
 | Bank cells | 18,000 planned | 16,803 | 16 |
 | Top cells | about 42,000 planned (locked 32,000, of which the size check admits 1.5 times) | 41,800 | 31 |
@@ -115,9 +81,11 @@ or a failing test. These were made:
   the reset; the `core_reset` run fails on the RTL before them.
 
 No ECO patch of an earlier layout is kept apart from the flow: the ECO
-stage (`flow/eco.tcl`) runs on every route. Up to commit `c4fd999` the top's
-ECO stage swapped thresholds alone (run 28); from commit `9e68fb9` it repairs
-in rounds on the route (run 30).
+stage (`flow/eco.tcl`, then `flow/eco_corner.tcl` at the top) runs on every
+route, and no script of an earlier ECO is left out of it. Up to commit
+`c4fd999` the top's ECO stage swapped thresholds alone (run 28); from commit
+`9e68fb9` it repairs in rounds on the route (run 30), and from commit
+`cb6cbca` its passes at one corner time the top as flat timing does (run 32).
 
 ## Build and test
 
@@ -178,8 +146,8 @@ input (`check-floorplan-bad`, `check-constraints-bad`, `flat-summary-bad`,
 | Liberty | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | the final layout with that corner's SPEF against `constraints/LEVEL_view.sdc` (clocks and derates only), a session per corner; the top's through the banks' views of the same corner |
 | SDC | `LEVEL_func.sdc`, `LEVEL_bist.sdc`, `LEVEL_shift.sdc` | each mode's constraints with the clocks propagated and the port budgets resolved to their reference registers |
 
-Both levels' views are written from the layouts of run 31: the bank's as in
-run 16, and the top's from a layout whose sign-off is open on its IR drop.
+The bank's views are written from its layout of run 31, the same as run 16's,
+and the top's from run 32's layout, whose whole sign-off had not ended.
 Every figure that rests on the SRAMs' typical-only models (their delays,
 with a 10% derate, and their access power in the IR figures) is an estimate.
 
@@ -203,14 +171,8 @@ cause. In short:
   to 5 um away along the M6 pair. An M7 pair beside each bank's middle strap
   read 0.67% and 0.58% at the sign-off's IR check (trial 30i), but it is not
   in the flow yet (run 30).
-- Flat timing (own check): setup at SS misses by 7.5 ps in the BIST mode and
-  by 2.1 ps in the func mode on the top's own paths, where the sign-off's
-  timing with the banks' views meets setup by 10.9 ps. The flat session's
-  delay calculation adds a delay for gate inputs that switch together, which
-  the session with the banks' views does not add (run 31).
 - What the testbench does not check is listed in [tb/README.rst](tb/README.rst).
 
 | Row | Best figure | Run |
 |---|---|---|
 | `dmem:ir` | 2.20% and 2.03% at the worst bank at 1x on the grid as built (runs 30 and 31); 3.73% and 3.69% on the old grid | 31, 30, 17 |
-| `flat-timing` | setup -7.5 ps (BIST) and -2.1 ps (func) at SS; hold met | 31 |
