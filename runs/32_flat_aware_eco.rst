@@ -120,6 +120,32 @@ threshold share.
 Sign-off
 --------
 
-The top's whole sign-off of run 32's layout was started at commit
-``cb6cbca`` (``signoff run signoff/dmem.toml -j 8 --record``) and had not
-ended when this record was written.
+The top's whole sign-off of run 32's layout ran at commit ``cb6cbca``
+(``signoff run signoff/dmem.toml -j 8 --record``, 8,013 s):
+
+::
+
+  PASS  slack        63 of 63 items passed, 1424 s
+  FAIL  ir           2 of 3 items passed, 7627 s
+        fail pending/*: nothing fails under the pending row dmem:ir: remove the row
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail dmem_bank: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL dmem (not signed off): 27 passed; failed: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met by 23.0 ps at SS and hold by 4.5 ps at FF in every mode, and
+routing, DRC, LVS, crossings, clocks and the electrical checks pass.
+
+The levels check failed because ``make gds-bank`` wrote the bank's GDS again
+in run 32 (its database was newer than the GDS), after the bank's sign-off
+at commit ``9cbe506`` had judged the earlier file. The bank's layout did not
+change. With the bank's report not matched, the power check noted that the
+banks' power is only what their Liberty views state, and it read 32.3 mW
+against 244.1 mW on run 31's layout. The IR drop that followed from it
+(0.58% on VSS) rests on the missing banks' power and is not taken as met:
+the ``dmem:ir`` row stays in ``signoff/pending`` with run 31's figures, and
+the ``power_mw`` figure of ``runs/signoff.csv``, which ``--record`` wrote, is
+that of this run. The bank's sign-off was started again on the rewritten
+GDS at the end of this run; the top's IR check was not run again on it.
+
+A CI dry run of ``.ci/run`` on a clean clone at commit ``42238ac`` passed
+14 of 14 checks.

@@ -349,10 +349,10 @@ clock tree built.
      - 68,511 cells in the final netlist, 16.1% SLVT; IR 2.20% and 2.03%
    * - 32 flat timing in the ECO passes
      - top
-     - ECO stage again on run 31's route, flat timing and own checks; whole sign-off started
-     - +18.7 flat (func and BIST); +21.7 with the banks' views
+     - ECO stage again on run 31's route, flat timing, own checks and whole sign-off (FAIL on ir and levels)
+     - +18.7 flat (func and BIST); +23.0 (sign-off)
      - 0
-     - +5.2 flat
+     - +5.2 flat; +4.5 (sign-off)
      - n/a
      - 0 router violations
      - 68,513 cells in the final netlist, 16.1% SLVT

@@ -6,20 +6,20 @@ dmem,bench_issue_hold_cycles,0
 dmem,bench_load_latency_max,6
 dmem,bench_load_latency_min,6
 dmem,bench_replay_latency_min,7
-dmem,cell_area_um2,9587.33
+dmem,cell_area_um2,9588.22
 dmem,core_area_um2,130836
 dmem,die_area_um2,132799
 dmem,excepted_endpoints,1752
 dmem,exceptions,31
-dmem,hold_slack_ns,0.00454
+dmem,hold_slack_ns,0.004541
 dmem,load_latency_spread,0
 dmem,max_delays_ns,14.444
 dmem,period_ns,1.111
-dmem,power_mw,244.101
-dmem,setup_slack_ns,0.010905
+dmem,power_mw,32.334
+dmem,setup_slack_ns,0.022963
 dmem,synth_cells,41800
 dmem,timed_endpoints,97596
-dmem,wire_length_um,2.54005e+06
+dmem,wire_length_um,2.53987e+06
 dmem_bank,bench_accesses_per_cycle,3
 dmem_bank,bench_busy_set_latency,1
 dmem_bank,bench_dma_lines_per_cycle,1

@@ -24,17 +24,21 @@ passes on the final netlists. The top's last whole sign-off that ended is
 that of run 31's layout (commit `fb90298`): `SIGNOFF OPEN dmem: 28 passed;
 open: ir`, every check passing but the static IR drop, 2.20% (VDD) and 2.03%
 (VSS) at 1x against 1.8%, which run 32 does not address. The whole sign-off
-of run 32's layout was started at commit `cb6cbca` and had not ended when
-this was written.
+of run 32's layout (commit `cb6cbca`) read `SIGNOFF FAIL dmem: 27 passed;
+failed: ir, levels`, with setup +23.0 ps at SS and hold +4.5 ps at FF in
+every mode: the bank's GDS had been written again by date after the bank's
+sign-off, so the levels check did not match it, and without the bank's
+report the banks' power was missing from the IR check, which is not taken
+as met (runs/32_flat_aware_eco.rst).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, bank | 1.111 ns at SS, every mode, SS to FF | setup +32.9 ps at SS, hold +15.1 ps at FF (sign-off, run 16's layout, signed off again in runs 24, 29, 30 and 31); a trial bank with deeper spine pins, not kept, signed off at +15.9 ps and +15.5 ps (run 27) | 16, 31 |
-| Clock, top | 1.111 ns at SS, every mode, SS to FF | met in flat timing with both levels' extracted wires: setup +18.7 ps at SS and hold +5.2 ps at FF in every mode (`make flat-timing`, run 32); with the banks' views, as the sign-off times the top, setup +21.7 ps and hold +15.6 ps at SS in the func mode (run 32); the last whole sign-off, of run 31's layout, read +10.9 ps and +4.5 ps | 32, 31 |
+| Clock, top | 1.111 ns at SS, every mode, SS to FF | met in flat timing with both levels' extracted wires: setup +18.7 ps at SS and hold +5.2 ps at FF in every mode (`make flat-timing`, run 32); the sign-off, with the banks' views, setup +23.0 ps at SS and hold +4.5 ps at FF in every mode (run 32) | 32 |
 | Crossings into and out of the banks (flat) | met at SS and FF | met with both levels' extracted wires (`make flat-timing`, every mode): into the banks setup +21.4 ps at SS and hold +45.9 ps at FF, out of them setup +99.8 ps at SS and hold +14.1 ps at FF (run 32) | 32 |
-| Top routing on M1 to M7 | no violation | met: no router violation after the ECO stage (run 32, on run 31's route); the sign-off's routing, DRC, LVS and parasitics checks pass on run 31's layout | 32, 31 |
+| Top routing on M1 to M7 | no violation | met: no router violation after the ECO stage, and the sign-off's routing, DRC, LVS and parasitics checks pass (run 32, on run 31's route) | 32 |
 | Winning load, capture to east edge | 6 edges, every bank | 6 edges, least 6 | bench `workload` |
 | Grant to busy update and next replay | 1 cycle | busy set 1 edge after capture, replay returned 7 edges after capture | bench `workload` |
 | Rate | 3 accesses/cycle, DMA 0.5 line/cycle, no hold | 3.0 accesses/cycle, 1.0 DMA line/cycle, 0 hold cycles | bench `workload` |
@@ -147,7 +151,7 @@ input (`check-floorplan-bad`, `check-constraints-bad`, `flat-summary-bad`,
 | SDC | `LEVEL_func.sdc`, `LEVEL_bist.sdc`, `LEVEL_shift.sdc` | each mode's constraints with the clocks propagated and the port budgets resolved to their reference registers |
 
 The bank's views are written from its layout of run 31, the same as run 16's,
-and the top's from run 32's layout, whose whole sign-off had not ended.
+and the top's from run 32's layout.
 Every figure that rests on the SRAMs' typical-only models (their delays,
 with a 10% derate, and their access power in the IR figures) is an estimate.
 
