@@ -144,8 +144,12 @@ against 244.1 mW on run 31's layout. The IR drop that followed from it
 (0.58% on VSS) rests on the missing banks' power and is not taken as met:
 the ``dmem:ir`` row stays in ``signoff/pending`` with run 31's figures, and
 the ``power_mw`` figure of ``runs/signoff.csv``, which ``--record`` wrote, is
-that of this run. The bank's sign-off was started again on the rewritten
-GDS at the end of this run; the top's IR check was not run again on it.
+that of this run. The bank's sign-off then ran again on the rewritten GDS
+(``SIGNOFF PASS dmem_bank: 29 passed``, setup +32.9 ps and hold +15.1 ps, as
+before), and the top's levels check alone passed after it (``PASS levels 1
+of 1 items passed``, ``--only levels``). The top's power and IR checks were
+not run again, since they take about two hours, so run 32's IR drop with
+the banks' power is not measured.
 
 A CI dry run of ``.ci/run`` on a clean clone at commit ``42238ac`` passed
 14 of 14 checks.

@@ -29,7 +29,9 @@ failed: ir, levels`, with setup +23.0 ps at SS and hold +4.5 ps at FF in
 every mode: the bank's GDS had been written again by date after the bank's
 sign-off, so the levels check did not match it, and without the bank's
 report the banks' power was missing from the IR check, which is not taken
-as met (runs/32_flat_aware_eco.rst).
+as met. The bank's sign-off passed again on the rewritten GDS (29 passed),
+and the top's levels check alone then passed; the top's IR check was not
+run again (runs/32_flat_aware_eco.rst).
 
 ## Targets and results
 
